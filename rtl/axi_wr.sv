@@ -119,10 +119,18 @@ module axi_wr (
     end
   end
 
+  // WLAST is a control output, so it is reset like WVALID; the data is not.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_wr_wlast <= 1'b0;
+    end else if (w_issue) begin
+      axi_wr_wlast <= (beat == 2'd3);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (w_issue) begin
       axi_wr_wdata <= buffer_data[w_ptr][128 * beat +: 128];
-      axi_wr_wlast <= (beat == 2'd3);
     end
   end
 
