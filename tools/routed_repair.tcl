@@ -1,0 +1,3 @@
+# Repair on extracted parasitics, with incremental routing and antenna repair after each round
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
