@@ -55,7 +55,7 @@ $(BUILD)/route.sha256: FORCE
 	$(call stamp,flow/config.mk)
 
 $(BUILD)/eco.sha256: FORCE
-	$(call stamp,flow/config.mk flow/eco.tcl)
+	$(call stamp,flow/config.mk flow/eco.tcl tools/routed_repair.tcl)
 
 # SYNTHESIS
 synth: $(NETLIST)

@@ -5,8 +5,7 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 remove_fillers
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+source $::env(ROUTED_REPAIR_TCL)
 
 filler_placement $::env(FILL_CELLS)
 global_connect
