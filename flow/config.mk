@@ -74,6 +74,12 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export MACRO_CLOCK_LEAD = 0.8
 export HOLD_SLACK_MARGIN = 0.1
+# Sign-off extracts the slow corner at 1.12 times the nominal capacitance that
+# the flow estimates with, so repair keeps slew and load 15% inside the
+# limits. Without it, reset nets behind shared tie cells and a few long nets
+# ended 5% over the slew limit and 8% over the load limit at sign-off (R5).
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 
