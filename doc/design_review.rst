@@ -55,8 +55,8 @@ Findings
    * - R8
      - The plan's own stage list added to 12 cycles, not 10, and with two write cycles per beat the path took 13 to 15 of the 14 allowed.
      - medium
-     - The fix of R7, and one fill stage merged into the fill buffer, give 11 cycles to the filter output. The point of measurement is stated in the specification, section Pipeline and cycle counts.
-     - The RTL assertion of at most 14 cycles from the completing beat to the first pixel, in each engine and in every run.
+     - The fix of R7, and one fill stage merged into the fill buffer, give 13 cycles to the filter output. Beats held in the fill buffer while their slot was still read could delay the completing beat to 19 cycles, so the buffer moves two beats of one part in a cycle when they write different macros. The point of measurement is stated in the specification, section Fill-to-pixel path. At P = 2 the bound rests on measurement, and at P = 4 it is missed (16 cycles).
+     - The RTL assertion in each engine, armed on every part that the engine waits for, in every run, and the own fill-to-pixel monitor at the pins (``own-bench-figures``).
    * - R9
      - Macro input hold at the slow corner is up to 1.05 ns for data and mask and about 0.85 to 1.02 ns for the address, against about 0.4 ns from the launching flop. About 2,700 inputs need a delay cell of 16 um2 each, 2.3% of the cell area against the 2% target.
      - medium

@@ -281,9 +281,11 @@ AR register at the pins          ``axi_rd``        1
 R register at the pins           ``axi_rd``        1
 fill stage                       ``fetch_sched``   1, between the R register
                                                    and each engine
-fill buffer                      ``cam_engine``    1
+fill buffer                      ``cam_engine``    1, up to two beats leave
+                                                   in a cycle
 write queue and macro write      ``cam_engine``    1, more while the macro is
                                                    read
+group stage                      ``cam_engine``    1
 read address                     ``cam_engine``    1
 macro read                       ``cam_engine``    1
 read register at the macro pins  ``cam_engine``    1
@@ -300,26 +302,36 @@ The stage split inside the mesh fetcher, the coordinate generator and the blende
 Fill-to-pixel path
 ~~~~~~~~~~~~~~~~~~
 
-The window holds two parts, so an engine that has finished its current part may have to wait for the next one to be filled. The time from the R beat that completes a part's footprint to the part's first filtered pixel is limited to 14 core cycles, and our path takes 11.
+The window holds two parts, so an engine that has finished its current part may have to wait for the next one to be filled. The time from the R beat that completes a part's footprint to the part's first filtered pixel is limited to 14 core cycles, and our path takes 13.
 
 ===== ===================================================================
 cycle stage
 ===== ===================================================================
 0     the completing beat is on the R channel with RVALID and RREADY high
 1     R register
-2     fill stage
+2     fill stage, the beat is at the engine's fill input
 3     fill buffer
-4     macro write (the slot is ready after this edge)
-5     read address of the part's first group
-6     macro read
-7     read register
-8     tap register
-9     filter stage 1
-10    filter stage 2
-11    filter stage 3, ``pix_valid`` of the part's first group is high
+4     write queue and macro write
+5     the slot is ready and the part's first group is taken
+6     group stage
+7     read address at the macro pins
+8     macro read
+9     read register
+10    tap register
+11    filter stage 1
+12    filter stage 2
+13    filter stage 3, ``pix_valid`` of the part's first group is high
 ===== ===================================================================
 
-The count is taken at the engine's output, from the cycle in which the completing beat is accepted at the pins to the cycle in which ``pix_valid`` of the part's first group is high. The bound applies when the engine is waiting for the part, that is when the last group of its previous part was read before the completing beat arrived. A part completed earlier is simply ahead of the engine. The 3 cycles left against the limit cover a last beat that waits behind earlier writes in its write queue. An RTL assertion in each engine checks the bound of 14, with last footprint rows of 3 and of 4 beats.
+The count is taken at the engine's output, from the cycle in which the completing beat is accepted at the pins to the cycle in which ``pix_valid`` of the part's first group is high. The bound applies when the engine is waiting for the part, that is when the last group of its previous part was read before the completing beat arrived. A part completed earlier is simply ahead of the engine.
+
+Every beat ahead of the completing beat in the fill buffer belongs to the same part, because the part before has been read in full. Up to a buffer's worth of them may have waited while the slot was still read (section Read lead time), and the read port can then bring one new beat a cycle. With one beat leaving a cycle that backlog would stay to the end of the part. The fill buffer therefore moves the beat behind its head together with the head when both belong to the same part and their words go to different macros, which holds for neighbouring beats of one footprint row. The buffer then drains faster than the read port fills it while the engine reads the part before.
+
+The one cycle left against the limit covers one beat ahead of the completing beat. The testbench's fill-to-pixel monitor measured at most 13 cycles for the waited parts of the ``workload``, ``rotated``, ``geometry`` and ``random`` runs. This rests on measurement and not on a proof. A part whose completing beat arrives in the first cycles of the wait while more than two beats are still ahead of it could take longer, and no run at P = 2 produced one.
+
+At ``PIXELS_PER_CYCLE`` = 4 the bound is not met. The filter reads of the part before then take most macro cycles, up to 7 beats are still in the fill buffer when the engine starts to wait, and the first pixel came up to 16 cycles after the completing beat. This was measured with ``PIXELS_PER_CYCLE`` and the testbench's ``PIXELS`` both set to 4 (``+test=geometry +seed=8``).
+
+An RTL assertion in each engine checks every part that the engine waits for. It counts from the cycle in which the completing beat reaches the engine's fill input (cycle 2) and allows 12 cycles. While the engine's own slot is ready and the group is held by the other engine or the coordinate generator, the count starts again. Each engine thus answers for its own fill from its own completing beat, which is never later than the block's, and time for which the coordinate generator holds the group is left to the monitor at the pins.
 
 Read lead time
 ~~~~~~~~~~~~~~

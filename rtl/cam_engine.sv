@@ -46,7 +46,7 @@ module cam_engine
   localparam int P = PIXELS_PER_CYCLE;
   localparam int BEAT_W = 264;
   localparam int FILTER_STAGES = 3;
-  localparam int FILL_TO_PIXEL_LIMIT = 12;
+  localparam int FILL_TO_PIXEL_LIMIT = 12;       // 14 from the read port, less the R register and the fill stage
 
   typedef enum logic [1:0] {
     SLOT_FREE    = 2'd0,
@@ -65,7 +65,14 @@ module cam_engine
   logic              beat_last;
   logic [255:0]      beat_data;
   logic              beat_move;
-  logic              fill_empty;
+  logic              second_valid;
+  logic [BEAT_W-1:0] second;
+  logic              second_slot;
+  logic [3:0]        second_row;
+  logic [1:0]        second_col;
+  logic              second_last;
+  logic [255:0]      second_data;
+  logic              second_move;
 
   assign fill_push = fill_valid && fill_ready;
 
@@ -81,39 +88,63 @@ module cam_engine
     .not_full   (fill_ready),
     .head_valid (beat_valid),
     .head_data  (beat),
+    .next_valid (second_valid),
+    .next_data  (second),
     .pop        (beat_move),
-    .empty      (fill_empty)
+    .pop_next   (second_move)
   );
 
   assign {beat_slot, beat_row, beat_col, beat_last, beat_data} = beat;
+  assign {second_slot, second_row, second_col, second_last, second_data} = second;
 
-  // BEAT TO WRITE QUEUES
+  // BEATS TO WRITE QUEUES
   // Word k of a beat goes to word bank k mod 2 and row bank (row + 2 col + k / 2) mod 4.
   logic [1:0]       beat_bank;
+  logic [1:0]       second_bank;
   logic [7:0]       queue_push;
   logic [7:0][5:0]  queue_push_addr;
   logic [7:0][63:0] queue_push_data;
   logic [7:0]       queue_not_full;
   logic [7:0]       beat_target;
+  logic [7:0]       second_target;
   logic             beat_room;
+  logic             second_room;
+  logic             second_joins;
   logic             slot_accepts_beat;
 
   assign beat_bank = beat_row[1:0] + {beat_col[0], 1'b0};
+  assign second_bank = second_row[1:0] + {second_col[0], 1'b0};
 
+  // A macro takes the head's word when the head writes it, and otherwise the second beat's.
   always_comb begin
     for (int m = 0; m < 8; m++) begin
       logic [1:0] offset;
+      logic [1:0] second_offset;
 
       offset = 2'(m >> 1) - beat_bank;
+      second_offset = 2'(m >> 1) - second_bank;
       beat_target[m] = (offset[1] == 1'b0);
-      queue_push_addr[m] = {beat_slot, beat_row[3:2], beat_col, offset[0]};
-      queue_push_data[m] = beat_data[64 * (2 * offset[0] + m % 2) +: 64];
+      second_target[m] = (second_offset[1] == 1'b0);
+      if (beat_target[m]) begin
+        queue_push_addr[m] = {beat_slot, beat_row[3:2], beat_col, offset[0]};
+        queue_push_data[m] = beat_data[64 * (2 * offset[0] + m % 2) +: 64];
+      end else begin
+        queue_push_addr[m] = {second_slot, second_row[3:2], second_col, second_offset[0]};
+        queue_push_data[m] = second_data[64 * (2 * second_offset[0] + m % 2) +: 64];
+      end
     end
   end
 
   assign beat_room = &(queue_not_full | ~beat_target);
   assign beat_move = beat_valid && slot_accepts_beat && beat_room;
-  assign queue_push = {8{beat_move}} & beat_target;
+
+  // The beat behind the head moves with it when both fill the same part and use different
+  // macros, so that beats held while their slot was read drain faster than the read port
+  // brings new ones.
+  assign second_room = &(queue_not_full | ~second_target);
+  assign second_joins = second_valid && (second_slot == beat_slot) && !beat_last && ((beat_target & second_target) == '0);
+  assign second_move = beat_move && second_joins && second_room;
+  assign queue_push = ({8{beat_move}} & beat_target) | ({8{second_move}} & second_target);
 
   // SLOT STATES
   slot_state_t [1:0] slot_state;
@@ -159,7 +190,7 @@ module cam_engine
           slot_state[s] <= SLOT_READY;
         end else if (beat_move && beat_slot == 1'(s)) begin
           slot_state[s] <= SLOT_FILLING;
-          if (beat_last) begin
+          if (beat_last || (second_move && second_last)) begin
             slot_last_moved[s] <= 1'b1;
           end
         end
@@ -324,7 +355,6 @@ module cam_engine
   logic [7:0][5:0]  queue_head_addr;
   logic [7:0][63:0] queue_head_data;
   logic [7:0]       queue_pop;
-  logic [7:0]       queue_at_most_one;
   logic [7:0][63:0] read_word;
 
   for (genvar m = 0; m < 8; m++) begin : g_macro
@@ -346,8 +376,7 @@ module cam_engine
       .head_valid   (queue_head_valid[m]),
       .head_addr    (queue_head_addr[m]),
       .head_data    (queue_head_data[m]),
-      .slot_pending (queue_slot_pending[m]),
-      .at_most_one  (queue_at_most_one[m])
+      .slot_pending (queue_slot_pending[m])
     );
 
     assign queue_pop[m] = queue_head_valid[m] && !read_enable[m];
@@ -524,9 +553,18 @@ module cam_engine
   end
 
   // CHECKS
-  // A footprint's last beat, taken while the first group of its slot waits and the fill path is
-  // drained, must bring that group's pixels out of the filters within the limit.
+  // A part that the engine waits for must leave the filters within the limit of its completing
+  // beat reaching the fill input. The engine waits when it took the last group of the previous
+  // part before the beat passed the read port, two cycles earlier. While the slot is ready and the
+  // group is held by the other engine or the coordinate generator, the count starts again.
+  logic       fill_held;
+  logic       fill_arrival;
+  logic       between_parts;
+  logic [1:0] between_history;
+  logic       taken_slot;
   logic       latency_armed;
+  logic       latency_slot;
+  logic       latency_taken;
   logic [4:0] latency_count;
   logic [7:0] content_valid;
   logic [7:0][5:0] content_addr;
@@ -538,15 +576,51 @@ module cam_engine
   logic [P-1:0][3:0] read_check_cy;
   logic              read_check_slot;
 
+  assign fill_arrival = fill_valid && !fill_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_held <= 1'b0;
+      between_parts <= 1'b1;
+      between_history <= '0;
+      taken_slot <= 1'b1;
+    end else if (frame_start) begin
+      fill_held <= 1'b0;
+      between_parts <= 1'b1;
+      between_history <= '0;
+      taken_slot <= 1'b1;
+    end else begin
+      fill_held <= fill_valid && !fill_ready;
+      between_history <= {between_history[0], between_parts};
+      if (group_take) begin
+        between_parts <= grp_last;
+        taken_slot <= grp_slot;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       latency_armed <= 1'b0;
+      latency_slot <= 1'b0;
+      latency_taken <= 1'b0;
       latency_count <= '0;
-    end else if (fill_push && fill_last && grp_valid && grp_used && grp_first && (grp_slot == fill_slot) && !grp_ready && fill_empty && (&queue_at_most_one)) begin
+    end else if (frame_start) begin
+      latency_armed <= 1'b0;
+    end else if (fill_arrival && fill_last && (fill_slot != taken_slot) && between_parts && between_history[1]) begin
       latency_armed <= 1'b1;
+      latency_slot <= fill_slot;
+      latency_taken <= 1'b0;
       latency_count <= 5'd1;
     end else if (latency_armed) begin
-      latency_count <= latency_count + 1'b1;
+      if (!latency_taken && slot_filled[latency_slot] && !group_take) begin
+        latency_count <= 5'd1;
+      end else begin
+        latency_count <= latency_count + 1'b1;
+      end
+      if (group_take && grp_first) begin
+        latency_taken <= 1'b1;
+      end
       if (pix_valid && filter_first[FILTER_STAGES-1]) begin
         latency_armed <= 1'b0;
       end

@@ -13,8 +13,7 @@ module cam_write_queue #(
   output logic        head_valid,
   output logic [5:0]  head_addr,
   output logic [63:0] head_data,
-  output logic [1:0]  slot_pending,       // a write of slot s is still queued
-  output logic        at_most_one
+  output logic [1:0]  slot_pending        // a write of slot s is still queued
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
@@ -66,7 +65,6 @@ module cam_write_queue #(
   assign head_valid = (count != '0);
   assign head_addr = addr[0];
   assign head_data = data[0];
-  assign at_most_one = (count <= COUNT_W'(1));
 
   // PENDING SLOTS
   always_comb begin

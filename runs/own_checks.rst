@@ -85,8 +85,8 @@ parasitics::
 check                figure                                           target           verdict
 ==================== ================================================ ================ =======
 scan shift           16 chains of 1754 and 1755 flops each return     length as        pass
-                     their input after the described length; 28,068  described
-                     scan flops, 2 lockup latches
+                     their input after the described length, with     described
+                     28,068 scan flops and 2 lockup latches
 MBIST                all 20 pass; faults caught as ``02000`` (macro   exact fail bit   pass
                      13) and ``40000`` (macro 18); results kept
                      through the core reset
@@ -130,7 +130,11 @@ Findings
   4955. The fill buffer still held earlier beats, the slot became ready only
   at cycle 4964 and the first pixel left at cycle 4972, 19 cycles after the
   beat. The engine's own assertion does not see this case, since it is armed
-  only with an empty fill buffer.
+  only with an empty fill buffer. The earlier beats all belonged to the same
+  part and drained one a cycle while the read port brought one a cycle. The
+  fill buffer now moves two beats of one part in a cycle, and the assertion
+  arms on every waited part; the same runs then measured at most 13 cycles
+  (``make own-bench-figures`` on the changed RTL).
 - In four states the first pixel pair of every row of block 0 is written as
   unknown data (``got 00 00 00 00`` in the testbench), in the committed RTL as
   well. The two-state runs of sign-off pass these pixels. The cycle figures
