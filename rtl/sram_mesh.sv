@@ -63,9 +63,15 @@ module sram_mesh (
 
   // READ REGISTER
   // Loaded every cycle with no logic ahead of it, since A_DOUT keeps the last read word
-  // through writes and idle cycles.
-  always_ff @(posedge clk) begin
-    mem_rdata <= macro_dout;
+  // through writes and idle cycles. It is reset so that its reset pins hang on the
+  // buffered reset tree: tied off, they shared tie nets that ran to the far end of the
+  // strip and broke the slew limit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_rdata <= '0;
+    end else begin
+      mem_rdata <= macro_dout;
+    end
   end
 
   // COMPARE SLICE
