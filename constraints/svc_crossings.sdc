@@ -6,20 +6,12 @@
 
 # APB to core: start, abort and the configuration
 set_max_delay -ignore_clock_latency 7.8125 -from [get_clocks pclk] -to [get_clocks clk]
-# Hold has no meaning across an asynchronous boundary.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Core to APB: busy, done, errors and the acknowledges
 set_max_delay -ignore_clock_latency 7.8125 -from [get_clocks clk] -to [get_clocks pclk]
-# Hold has no meaning across an asynchronous boundary.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # TAP to core: the MBIST run request
 set_max_delay -ignore_clock_latency 7.8125 -from [get_clocks tck] -to [get_clocks clk]
-# Hold has no meaning across an asynchronous boundary.
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # Core to TAP: MBIST done and the per-macro results
 set_max_delay -ignore_clock_latency 7.8125 -from [get_clocks clk] -to [get_clocks tck]
-# Hold has no meaning across an asynchronous boundary.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -4,6 +4,16 @@ source constraints/svc_clocks.sdc
 source constraints/svc_ports.sdc
 source constraints/svc_crossings.sdc
 
+# TEST-MODE HOLD
+# In the shift and capture modes the tester drives all three clock pins from
+# one waveform, so the paths between the domains must hold against the real
+# clock latencies there. A zero minimum delay gives them that check here, so
+# that hold repair covers them.
+set_min_delay 0.0 -from [get_clocks pclk] -to [get_clocks clk]
+set_min_delay 0.0 -from [get_clocks clk] -to [get_clocks pclk]
+set_min_delay 0.0 -from [get_clocks tck] -to [get_clocks clk]
+set_min_delay 0.0 -from [get_clocks clk] -to [get_clocks tck]
+
 # TEST MODE
 # With test mode free, the reset pins reach every flop through the
 # synchronisers' bypass, as in test mode, so they get the test bound.

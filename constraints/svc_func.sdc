@@ -15,6 +15,7 @@ set_case_analysis 0 [get_pins {*.u_sram.bist_en_pin*/Q *.u_sram.bist_en_settled*
 source constraints/svc_ports.sdc
 source constraints/svc_scan_enable.sdc
 source constraints/svc_crossings.sdc
+source constraints/svc_crossings_hold.sdc
 source constraints/svc_resets.sdc
 
 # SCAN PINS

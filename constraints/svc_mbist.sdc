@@ -12,6 +12,7 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/svc_ports.sdc
 source constraints/svc_scan_enable.sdc
 source constraints/svc_crossings.sdc
+source constraints/svc_crossings_hold.sdc
 source constraints/svc_resets.sdc
 
 # SCAN PINS
