@@ -44,8 +44,10 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 # The pins are placed by our own script (FOOTPRINT_TCL), which is no pad ring.
 export LOAD_ADDITIONAL_FILES = 0
 
-# Window columns and their channels, in um
-export WINDOW_CHANNEL = 100
+# Window columns and their channels, in um. With the second fill-buffer
+# output, channels of 100 um overflowed global route by 928 tracks at their
+# mouths (R7); 130 um left 23 (R8).
+export WINDOW_CHANNEL = 130
 export WINDOW_PAIR_GAP = 8
 export WINDOW_CENTRE_GAP = 900
 export MESH_CHANNEL = 60
