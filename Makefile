@@ -25,7 +25,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PROJECT_DIR=$(PROJECT_DIR) DIE_MK=$(PROJECT_DIR)/$(DIE_MK) \
 	SYNTH_NETLIST_FILES=$(PROJECT_DIR)/$(NETLIST) $(LAYOUT_FLOW_VARS)
 
-.PHONY: all synth die floorplan place cts global-route route eco final handoff global-route-trial pictures early ci check-floorplan check-floorplan-fault equivalence clean FORCE
+.PHONY: all synth die floorplan place cts global-route route eco final handoff global-route-trial pictures early ci check-floorplan check-floorplan-fault check-route check-route-fault equivalence clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -196,6 +196,18 @@ check-floorplan-fault: $(BUILD)/placed.def
 	if $(FLOW) FLOORPLAN_DEF=$(PROJECT_DIR)/$(BUILD)/floorplan.def PLACED_DEF=$(PROJECT_DIR)/$(BUILD)/placed_bad.def \
 	RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault run; then \
 	echo "the floorplan check passed a faulty DEF"; exit 1; fi
+
+# ROUTED DESIGN RULES
+# The router's checker on the final database; the check must also fail on a
+# report with a violation in it.
+check-route: $(BUILD)/final.gds
+	$(FLOW) ODB=$(FINAL_ODB) OUT=$(PROJECT_DIR)/$(BUILD)/final_drc.rpt \
+	RUN_SCRIPT=flow/route_check.tcl RUN_LOG_NAME_STEM=route_check run
+	scripts/check_route.sh $(BUILD)/final_drc.rpt
+
+check-route-fault:
+	if scripts/check_route.sh tests/cases/route_bad.rpt; then \
+	echo "the routing check passed a report with a violation"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)
