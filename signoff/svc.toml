@@ -42,6 +42,18 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1, reset tied high) where a scan chain passes from one clock domain to the next; they hold the shifted bit for the half cycle in which the next domain's clock may come late"
 
+# CONSTANT OUTPUTS AND UNREAD INPUTS
+[[allow]]
+what = "constant_output"
+names = ["axi_rd_arburst", "axi_rd_arcache", "axi_rd_arprot", "axi_rd_arsize", "axi_rd_arid[1]", "axi_rd_arid[2]", "axi_rd_arid[3]",
+         "axi_wr_awburst", "axi_wr_awcache", "axi_wr_awprot", "axi_wr_awsize", "axi_wr_awid", "axi_wr_awlen", "axi_wr_wstrb"]
+reason = "fixed AXI attributes of the interface note: INCR bursts of 32-byte (read) and 16-byte (write) beats, normal non-cacheable bufferable, unprivileged secure data, write ID 0, four-beat write bursts with every byte written, and read IDs 0 and 1 only"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "axi_wr_bid", "axi_rd_rid[1]", "axi_rd_rid[2]", "axi_rd_rid[3]"]
+reason = "registers are word-aligned, so the two low address bits are ignored; protection is ignored; the write manager uses one ID and responses come in order, so BID is not read; the read manager issues IDs 0 and 1, so only RID bit 0 is read"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -82,6 +94,13 @@ reason = "per-macro results, held while MBIST done is high and copied when the s
 scheme = "static"
 from = ["u_tap.test_mode*"]
 reason = "test mode is set through the TAP before the tester starts the clocks and stays put while they run"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.test_mode*"]
+modes = ["func", "mbist"]
+reason = "the test-mode register is reset by the trst_n pin itself, because the synchronised TAP reset passes through the bypass that this register selects; while the controller is held in Test-Logic-Reset its next value equals its reset value, so the release cannot upset it"
 
 [[crossing]]
 scheme = "reset"
