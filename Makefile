@@ -184,7 +184,7 @@ pictures: $(BUILD)/global_route/global_route.def
 
 # SIGN-OFF BEFORE ROUTING
 early: $(BUILD)/placed.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff/early
 
 check-floorplan: $(BUILD)/placed.def
 	$(FLOW) FLOORPLAN_DEF=$(PROJECT_DIR)/$(BUILD)/floorplan.def PLACED_DEF=$(PROJECT_DIR)/$(BUILD)/placed.def \
@@ -228,16 +228,25 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) job.yml
 
 # CONTINUOUS INTEGRATION
-# Sign-off of the sources, the flow at full size as far as it goes, the early
-# sign-off of the placed layout, equivalence, and the floorplan and slack gates.
+# Sign-off of the sources with coverage and mutants, the flow at full size
+# through detailed routing and GDS, the early sign-off of the placed layout,
+# equivalence of the routed netlist, the floorplan and routing checks with
+# their fault cases, and sign-off's slack and electrical checks on the routed
+# layout, which fail on any miss that signoff/pending does not list. The
+# flow's own routed timing report loads both corners in one session, which
+# reads fast-corner hold pessimistically, so the routed slack is judged by
+# sign-off alone.
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) place
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_sources
+	$(MAKE) final
 	$(MAKE) early
-	$(MAKE) equivalence
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/final.v
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
+	$(MAKE) check-route
+	$(MAKE) check-route-fault
 	scripts/check_slack.sh $(BUILD)/placed_timing.txt $(DESIGN)
+	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff/ci_layout
 
 # OWN CHECKS
 include scripts/own_checks.mk
