@@ -25,7 +25,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PROJECT_DIR=$(PROJECT_DIR) DIE_MK=$(PROJECT_DIR)/$(DIE_MK) \
 	SYNTH_NETLIST_FILES=$(PROJECT_DIR)/$(NETLIST) $(LAYOUT_FLOW_VARS)
 
-.PHONY: all synth die floorplan place cts global-route route eco final handoff global-route-trial pictures early ci check-floorplan check-floorplan-fault check-route check-route-fault equivalence clean FORCE
+.PHONY: all synth die floorplan place cts global-route route eco final handoff global-route-trial pictures early ci check-floorplan check-floorplan-fault check-route check-route-fault check-power-sources equivalence clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -205,6 +205,14 @@ check-route: $(BUILD)/final.gds
 	RUN_SCRIPT=flow/route_check.tcl RUN_LOG_NAME_STEM=route_check run
 	scripts/check_route.sh $(BUILD)/final_drc.rpt
 
+# The supply feed points of the sign-off configuration follow the die, so
+# the committed file must equal what the die of this build gives.
+check-power-sources: $(DIE_MK)
+	python3 scripts/power_sources.py $(DIE_MK) $(BUILD)/svc_power.toml
+	if ! cmp -s $(BUILD)/svc_power.toml signoff/$(DESIGN)_power.toml; then \
+	diff $(BUILD)/svc_power.toml signoff/$(DESIGN)_power.toml; \
+	echo "signoff/$(DESIGN)_power.toml does not match the die; run scripts/power_sources.py"; exit 1; fi
+
 check-route-fault:
 	if scripts/check_route.sh tests/cases/route_bad.rpt; then \
 	echo "the routing check passed a report with a violation"; exit 1; fi
@@ -245,6 +253,7 @@ ci:
 	$(MAKE) check-floorplan-fault
 	$(MAKE) check-route
 	$(MAKE) check-route-fault
+	$(MAKE) check-power-sources
 	scripts/check_slack.sh $(BUILD)/placed_timing.txt $(DESIGN)
 	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff/ci_layout
 
