@@ -41,7 +41,7 @@ Findings
      - Over a 64x64 macro only Metal5 and TopMetal1 are free. With 2 x 4 unrotated rows of macros per engine the pin channels are closed in, and 840 to 1,100 nets per engine must cross the top row on the 688 tracks of TopMetal1.
      - high
      - The window macros stand upright (R90) in facing pairs around channels that are open to the logic band. The fallback is unrotated rows split by a vertical spine between the word-bank columns.
-     - First full layout pass: global route overflow map and layout picture over and beside the arrays.
+     - First full layout pass: global route overflow map and layout picture over and beside the arrays (R3 and R5, ``runs/reference_placement.rst`` and ``runs/first_route.rst``), and the channel width that the two-beat fill buffer needed (R7, R8, ``runs/closure.rst``).
    * - R6
      - After a core reset in mid-frame no done comes, and configuration writes are refused until an APB reset. After an APB reset in mid-frame the old frame's done completes a new START. An APB reset in the cycle of the shadow copy copies reset values, and a frame base of 0 overwrites memory from address 0.
      - high
@@ -61,12 +61,12 @@ Findings
      - Macro input hold at the slow corner is up to 1.05 ns for data and mask and about 0.85 to 1.02 ns for the address, against about 0.4 ns from the launching flop. About 2,700 inputs need a delay cell of 16 um2 each, 2.3% of the cell area against the 2% target.
      - medium
      - The macro clock pins are clocked about 0.8 ns ahead of the registers, which the negative address and data setup allows and which also helps the read paths. A_BM is tied high where whole words are written.
-     - First full layout pass: hold at both corners after the clock tree, and the area of hold cells on macro inputs against 2% of the cell area.
+     - Whole sign-off of R10: hold met in every mode at all three corners (+0.082 ns at the fast corner), and the own hold-buffer check at 1.84% of the cell area (``runs/closure.rst``).
    * - R10
      - At 25 MHz a falling-edge TDO launch leaves 0 ns inside the 20 ns output budget, and a rising-edge launch retimed by a falling-edge SoC flop beside the block leaves the SoC 0 ns.
      - medium
      - TDO is launched on the rising edge and timed against the next rising edge, where the next TAP captures it inside the SoC. The one falling-edge stage belongs at the SoC's TDO pad (Ruhr-SVC integration notes, section TDO). BYPASS stays one bit.
-     - ``tap``: a one-bit BYPASS, IDCODE and IR capture with TDO sampled just before the rising edge. First full layout pass: timing of TDO against its 20 ns budget.
+     - ``tap``: a one-bit BYPASS, IDCODE and IR capture with TDO sampled just before the rising edge. Whole sign-off of R10: TDO meets its 20 ns output budget with 17.02 ns to spare at the slow corner.
    * - R11
      - MBIST_RUN during a frame raises A_BIST_EN while the engines hold A_MEN high, which the macro's datasheet forbids, and March C- overwrites the running frame. A core reset during readout clears the fail bits while done is still 1 in the TCK domain, which reads as a pass.
      - medium
@@ -76,7 +76,7 @@ Findings
      - With the VDD taps at (j + 0.5) W / 12 for even j, the east VDD tap serves 920 um of strip (43.8 mA), and with Metal5 only over the macros the logic band spreads current on Metal1 rails. The drop is about 20.6 mV against 19.2 mV.
      - medium
      - Six tap pairs at (k + 0.5) W / 6, each VDD and VSS 20 um apart, and a Metal5 mesh over the whole core.
-     - First full layout pass: the sign-off IR check with the twelve tap points as sources, reading the worst drop near both ends of the strip.
+     - Sign-off IR check of R10 with the twelve tap points as sources (``runs/closure.rst``); the first whole run on R5 read 0.77% on VDD and 0.76% on VSS against 1.6%.
    * - R13
      - With WREADY held high, a write manager that registers WREADY before using it sends a beat twice.
      - low

@@ -20,14 +20,21 @@ R2    global route     +0.335      0        -0.661   167,383    2,020 / 1,699   
 R3    global route     +0.407      0        -0.657   141,297    3,435 / 2,677     --    4,082,356 placed
 R4    global route     -6.793      -182.6   -0.615   141,297    42,196 / 27,154   --    4,082,565 placed
 R5    routed, GDS      +1.081      0        -0.076   140,985    275 / --          0 *   4,165,285 placed
+R6    routed, GDS      -0.671      -        -0.152   --         139 / --          0 *   4,259,764 placed
+R7    routed, GDS      -0.430      -        -0.211   147,176    928 / --          0 *   4,308,218 placed
+R8    routed, GDS      -0.238      -        -0.219   --         216 / --          0 *   4,319,491 placed
+R9    routed, GDS      -0.352      -2.363   -0.203   147,460    267 / --          0 *   4,270,997 placed
+R10   routed, GDS      -0.352      -2.363   -0.203   147,440    217 / 215         0     4,284,284 placed
 ===== ================ =========== ======== ======== ========== ================= ===== ===========================
 
 Areas include the 20 macros (1,126,706 um2). WNS and TNS at global route are
 given in the records, since no repair follows the trial route.
 
-R5 figures are the flow's own, from its extracted parasitics after the
-routed-timing repair; hold is at the fast corner. The DRC count marked * is the
-router's own checker, not the kit's deck.
+From R5 on, WNS is placed setup and hold is the flow's own routed fast-corner
+figure, which reads about 0.2 ns worse than sign-off's. Sign-off's own
+figures for R7, R9 and R10 are in ``closure.rst``; R10 met setup (+0.000035
+ns) and hold (+0.082 ns) in every mode and corner at sign-off, and passed the
+kit's main DRC deck and LVS. A DRC count marked * is the router's own checker.
 
 Records:
 
@@ -44,3 +51,7 @@ Records:
   detailed route and GDS.
 - ``pixels_per_cycle.rst``: the choice of P = 2.
 - ``own_checks.rst``: the project's own checks and their fault inputs.
+- ``closure.rst``: the first whole sign-off (on R5), R6 to R10 and the
+  whole sign-off of R10.
+- ``signoff_r5_excerpt.txt`` and ``signoff_r10_excerpt.txt``: the check
+  lines of the two whole sign-off runs.

@@ -1,0 +1,79 @@
+Closure runs (R6 to R10) and the first whole sign-off
+=====================================================
+
+First whole sign-off (on R5)
+----------------------------
+
+``signoff run signoff/svc.toml`` ran whole on the routed layout of R5 in 2 h
+17 min, two of them in the kit's extra deck rules. Verdict FAIL. Every
+layout check passed: grid, antenna, routing, DRC with the extra rules, LVS,
+IR, power, parasitics, clocks, constraints and exceptions, as did equiv,
+gatesim and coverage. Their only failures were rows of ``signoff/pending``
+that no longer had anything under them. The misses were:
+
+=========== =============================================================
+check       miss
+=========== =============================================================
+slack       hold in shift and capture, -0.466 ns at the slow corner,
+            2,104 endpoints, from configuration registers (pclk) to their
+            shadow copies (clk)
+electrical  4 reset pins of the mesh read registers at 2.643 ns slew
+            (limit 2.507), 2 outputs at 323 fF (limit 300)
+structure   55 constant AXI outputs and 12 unread inputs not listed
+crossings   ``u_tap.test_mode``, reset by the ``trst_n`` pin, taken as the
+            first stage of a reset synchroniser
+mutants     25 of 30 caught in the draw over all modules (26 needed)
+rtl         ``axi_wr_wlast``, whose reset was added after the layout
+goals       129 cycles per block against 65 (P = 2)
+record      no row yet in ``runs/signoff.csv``
+=========== =============================================================
+
+Causes and fixes
+----------------
+
+- Test-mode hold. The tester drives all three clocks from one waveform in
+  shift and capture, so the crossings are synchronous there, while the flow's
+  constraints cut hold across the domains. The flow now times hold between
+  the domains with a zero minimum delay. Sign-off's modes keep their own
+  constraints. Sign-off then found no hold miss in any mode (R7, R9, R10).
+- Reset-pin slew. The mesh read registers had no reset, so their reset pins
+  hung on tie nets that synthesis shares across the strip. The register now
+  has a reset (RTL change, commit 5b106a7), and repair keeps slew and load
+  15% inside their limits. Electrical passed in all modes (R9, R10).
+- Fill-to-pixel bound. The fill buffer now moves two beats of one part in a
+  cycle (commit 1d6339a). Its second output doubled the wires into the window
+  channels, and global route overflowed by 928 tracks (R7). Channels of
+  130 um instead of 100 brought it to 23 (R8) and 217 (R10).
+- Via resistance. The platform's RC file, run in the router, overwrote the
+  cut layers' resistance with 0.002 ohm, so the flow's extraction timed
+  long nets through many vias as nearly free. Sign-off found one func setup
+  miss of 0.068 ns (R9) on a path that the flow read at +0.9 ns. The cut
+  layers now keep the LEF's values, and R10 met setup at sign-off.
+
+Runs
+----
+
+===== ============================== ======= ======= ======= ================ ========== ================
+run   change                         placed  routed  routed  global-route     sign-off   sign-off
+                                     WNS     WNS     hold    overflow         setup      hold
+                                     (ns)    (flow)  (flow)  (tracks)         (ns)       (ns)
+===== ============================== ======= ======= ======= ================ ========== ================
+R6    test-mode hold, lighter        -0.671  +1.051  -0.152  139, then 18     not run    not run
+      reserves, WLAST reset
+R7    two-beat fill buffer           -0.430  +0.967  -0.211  928, then 599    +0.032     +0.098
+R8    R7 with 130 um channels        -0.238  +0.881  -0.219  216, then 23     not run    not run
+R9    mesh read register reset       -0.352  +0.922  -0.203  267, then 232    -0.068     +0.086
+R10   via resistance restored        -0.352  +0.922  -0.203  217              +0.000035  +0.082
+===== ============================== ======= ======= ======= ================ ========== ================
+
+Flow figures are at the slow corner for setup and the fast corner for hold,
+from the flow's report with both corners in one session. Its hold reads
+about 0.2 ns worse than sign-off's, which times one corner at a time, so the
+routed slack is judged by sign-off (``--only slack,electrical`` on each
+layout, and the whole run on R10). Overflow is given after the first global
+route and after the incremental routes of repair. Every run ended detailed
+routing and the ECO with no router violation. Sign-off's setup margin on R10
+is 35 fs, on a single path.
+
+R10 is at RTL commit 5b106a7: 147,460 cells after synthesis, die 5090.40 x
+1270.08 um from 62% starting utilization.
