@@ -75,5 +75,18 @@ route and after the incremental routes of repair. Every run ended detailed
 routing and the ECO with no router violation. Sign-off's setup margin on R10
 is 35 fs, on a single path.
 
+Whole sign-off of R10
+---------------------
+
+The whole run (``signoff run signoff/svc.toml --record``, 36 min with the
+extra deck rules left out) passed 26 checks, among them slack and electrical
+in all four modes at three corners, DRC, LVS, antenna, routing, structure,
+crossings, equiv, rtl, gatesim and coverage (98.9% of lines, 97.5% of
+branches). Open: mutants (25 of 30) and the block-cycle goal (129 against
+65). The IR check stopped, because ``signoff/svc_power.toml`` still held the
+feed points of the R5 die; rewritten from the R10 die and run alone
+(``--only ir``) it read 0.77% on VDD (9.19 mV) and 0.76% on VSS (9.11 mV)
+against 1.6%. CI now checks that the committed feed points follow the die.
+
 R10 is at RTL commit 5b106a7: 147,460 cells after synthesis, die 5090.40 x
 1270.08 um from 62% starting utilization.

@@ -56,5 +56,6 @@ Records:
 - ``signoff_r5_excerpt.txt`` and ``signoff_r10_excerpt.txt``: the check
   lines of the two whole sign-off runs.
 - ``signoff.csv``: the main figures of the whole sign-off of R10, written by
-  ``signoff run signoff/svc.toml --record`` (the IR figures by
-  ``--only ir --record``); sign-off's record check compares later runs with it.
+  ``signoff run signoff/svc.toml --record``; sign-off's record check
+  compares later runs with it. The IR check, run again alone, gave no
+  figure to record.

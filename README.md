@@ -4,7 +4,7 @@ Ruhr-SVC is the surround-view compositor of an automotive vision SoC. It warps f
 
 ![Routed layout of run R10](doc/images/svc_routed.png)
 
-The design is **not signed off**. The whole sign-off of the routed layout R10 ended with every layout, timing and function check passing but three: the mutant bar (25 of 30 against 26), the 65-cycle block goal, which P = 2 cannot meet, and the IR check, which stopped on feed points left from the previous die and passed when run again with the corrected ones. The open items stand in `signoff/pending`.
+The design is **not signed off**. The whole sign-off of the routed layout R10 ended with every layout, timing and function check passing but three: the mutant bar (25 of 30 against 26), the 65-cycle block goal, which P = 2 cannot meet, and the IR check, which stopped on feed points left from the previous die and passed when run again with the corrected ones (0.77% against 1.6%). The open items stand in `signoff/pending`.
 
 ## RTL freeze
 
@@ -25,7 +25,7 @@ The RTL is frozen at commit 5b106a7. Later RTL changes need a reason from a repo
 | hold, all four modes, three corners | WNS >= 0 | +0.082 ns (fast corner) | whole sign-off of R10 (layout 34496ec, run at acecee3) |
 | slew, capacitance, fanout | within limits | pass in all modes | whole sign-off of R10 |
 | DRC (kit's main deck), LVS, antenna, router DRC | clean | pass; extra deck rules left out (they passed on R5) | whole sign-off of R10; R5 |
-| static IR drop at the workload's power | <= 1.6% | see `runs/closure.rst` | sign-off `--only ir` on R10 |
+| static IR drop at the workload's power | <= 1.6% | 0.77% on VDD (9.19 mV), 0.76% on VSS, from the twelve tap points | sign-off `--only ir` on R10, with the feed points of 162a5d2 |
 | power, workload | | 208.2 mW | whole sign-off of R10 |
 | placed setup WNS in func | no worse than -0.39 ns | -0.352 ns (flow estimate before the tree) | R10 |
 | cells | about 105,000 | 147,440 at P = 2 (169,116 at P = 4) | R10; R1 |
