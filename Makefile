@@ -254,7 +254,7 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) check-route-fault
 	$(MAKE) check-power-sources
-	scripts/check_slack.sh $(BUILD)/placed_timing.txt $(DESIGN)
+	scripts/check_slack.sh $(BUILD)/placed_timing.txt placed
 	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff/ci_layout
 
 # OWN CHECKS

@@ -1,9 +1,10 @@
 #!/bin/bash
 # Fails when the flow's own timing report shows negative setup or hold slack
-# that no row of signoff/pending lists. Words: the report, the design name.
+# that no row of signoff/pending lists, under the keys STAGE:setup and
+# STAGE:hold. Words: the report, the stage.
 set -euo pipefail
 report=$1
-design=$2
+stage=$2
 
 worst() {
   local value
@@ -21,7 +22,7 @@ for side in max min; do
   check=setup
   [[ $side == min ]] && check=hold
   if awk -v s="$slack" 'BEGIN { exit !(s < 0) }'; then
-    if grep -Eq "^${design}:slack(:${check}[^[:space:]]*)?[[:space:]]" signoff/pending 2>/dev/null; then
+    if grep -Eq "^${stage}:${check}[[:space:]]" signoff/pending 2>/dev/null; then
       echo "check_slack: $check slack $slack ns, listed in signoff/pending"
     else
       echo "check_slack: $check slack $slack ns, and signoff/pending does not list it"
