@@ -169,6 +169,7 @@ module svc_axi_memory (
   int w_idle;
   bit b_releasing;
   int b_quiet;
+  int aw_pause_left;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,6 +183,7 @@ module svc_axi_memory (
       aw_stall = 0;
       b_releasing = 0;
       b_quiet = 0;
+      aw_pause_left = 0;
       if (axi != null)
         axi.write_outstanding = 0;
       axi_wr_awready <= 0;
@@ -206,6 +208,9 @@ module svc_axi_memory (
       end
       if (axi_wr_awvalid && axi_wr_awready) begin
         aw_queue.push_back(axi_wr_awaddr);
+        axi.aw_accepted++;
+        if (axi.aw_pause_at != 0 && axi.aw_accepted == axi.aw_pause_at)
+          aw_pause_left = axi.aw_pause_cycles;
         axi.write_outstanding++;
         if (axi.write_outstanding > axi.write_outstanding_peak)
           axi.write_outstanding_peak = axi.write_outstanding;
@@ -252,6 +257,8 @@ module svc_axi_memory (
           write_check.observe(address, data, end_cycle);
         response.resp = axi.write_error_rows.exists(address) ? axi.write_error_rows[address] : 2'b00;
         response.ready_at = cycle + axi.b_latency - 1;
+        if (axi.b_late_rows.exists(address))
+          response.ready_at += axi.b_late_rows[address];
         b_queue.push_back(response);
       end
 
@@ -284,6 +291,9 @@ module svc_axi_memory (
           axi.aw_after_w = 0;
         end
         axi_wr_awready <= (w_bursts.size() > aw_queue.size()) && chance(axi.aw_ready_percent);
+      end else if (aw_pause_left > 0) begin
+        axi_wr_awready <= 0;
+        aw_pause_left--;
       end else begin
         axi_wr_awready <= chance(axi.aw_ready_percent);
       end

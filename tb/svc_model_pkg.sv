@@ -796,6 +796,9 @@ package svc_model_pkg;
     int b_latency = 4;
     bit aw_after_w = 0;                         // AWREADY only once the burst's W beats are in
     int b_hold = 0;                             // withhold B until this many wait
+    int aw_pause_at = 0;                        // AWREADY falls once this many AW were taken (0: never)
+    int aw_pause_cycles = 0;
+    int b_late_rows [int unsigned];             // 64-byte row address to extra B latency
     bit [1:0] read_error_lines [int unsigned];  // 32-byte line index to RRESP
     bit [1:0] write_error_rows [int unsigned];  // 64-byte row address to BRESP
 
@@ -806,6 +809,7 @@ package svc_model_pkg;
     int read_idle_cycles;
     int write_outstanding;
     int write_outstanding_peak;
+    int aw_accepted;
     longint last_write_beat;
 
     function void clear_counters();
@@ -815,6 +819,7 @@ package svc_model_pkg;
       write_error_responses = 0;
       read_idle_cycles = 0;
       write_outstanding_peak = 0;
+      aw_accepted = 0;
     endfunction
 
     function void steady(int latency);
@@ -828,6 +833,9 @@ package svc_model_pkg;
       b_latency = 4;
       aw_after_w = 0;
       b_hold = 0;
+      aw_pause_at = 0;
+      aw_pause_cycles = 0;
+      b_late_rows.delete();
       read_error_lines.delete();
       write_error_rows.delete();
     endfunction

@@ -112,6 +112,7 @@ module svc_tb;
   logic        pslverr_sample;
   logic [31:0] prdata_sample;
   logic        irq_sample;
+  logic        presetn_sample;
   int          edges_after_preset = 0;          // pclk edges since presetn rose, this one included
   logic        tdo_sample;
   logic        tdo_en_sample;
@@ -140,6 +141,7 @@ module svc_tb;
       pslverr_sample = apb_pslverr;
       prdata_sample = apb_prdata;
       irq_sample = irq;
+      presetn_sample = presetn;
       #0.5 pclk = 1;
       #(PCLK_PERIOD / 2.0) pclk = 0;
     end
@@ -182,12 +184,21 @@ module svc_tb;
   always @(negedge trst_n) trst_fall = $realtime;
 
   always @(posedge pclk)
-    if (checks_on && !presetn && presetn_fall < $realtime - 1.0 && pready_sample !== 1'b0)
+    if (checks_on && presetn_sample === 1'b0 && presetn_fall < $realtime - 1.0 && pready_sample !== 1'b0)
       fail($sformatf("pclk %0d: PREADY %b while presetn is low", pclk_cycle, pready_sample));
 
   always @(posedge tck)
     if (checks_on && trst_n_sample === 1'b0 && trst_fall < $realtime - 1.5 && tdo_en_sample !== 1'b0)
       fail($sformatf("tck %0d: tdo_en %b while trst_n is low", tck_cycle, tdo_en_sample));
+
+  // PORTS BETWEEN FRAMES
+  // Once a frame has reported its end, no AXI request may leave until the next START.
+  bit frame_over = 0;
+
+  always @(posedge clk)
+    if (checks_on && frame_over && rst_n && (axi_rd_arvalid || axi_wr_awvalid || axi_wr_wvalid))
+      fail($sformatf("cycle %0d: ARVALID %b (ARID %0d, 0x%08h) AWVALID %b WVALID %b after the end of the frame and before a START",
+                     core_cycle, axi_rd_arvalid, axi_rd_arid, axi_rd_araddr, axi_wr_awvalid, axi_wr_wvalid));
 
   // IRQ WATCH
   bit irq_seen;
@@ -212,6 +223,8 @@ module svc_tb;
     apb_pstrb <= write ? strobe : 4'b0000;
     apb_pprot <= $urandom;
     apb_reset_seen = 0;
+    if (write && address[11:2] == R_CTRL[11:2] && data[0] && strobe[0])
+      frame_over = 0;
     read_data = 0;
     error = 1;
     @(posedge pclk);
@@ -483,6 +496,7 @@ module svc_tb;
       recover(name);
       return;
     end
+    frame_over = 1;
     check_frame_end(name, IRQ_DONE | model_errors());
   endtask
 
@@ -552,6 +566,7 @@ module svc_tb;
     note($sformatf("%s: resetting every domain to go on", name));
     write_check.stop();
     read_check.stop();
+    frame_over = 0;
     rst_n = 0;
     presetn = 0;
     trst_n = 0;

@@ -222,6 +222,28 @@
     return setup;
   endfunction
 
+  // Seam blocks whose second camera is minified 2:1 across and 1.5:1 down and turned by -5 degrees, so that its groups
+  // need new window words in most cycles while the next part fills. The other cameras are a plain shift.
+  function automatic svc_setup scene_minified();
+    svc_setup setup = new();
+    real rad = -5.0 * 3.14159265358979 / 180.0;
+    cameras_standard(setup);
+    setup.views = 1;
+    setup.size_view(0, 4, 2);
+    setup.out_base[0] = 32'h4E00_0000;
+    for (int c = 0; c < 4; c++)
+      if (c == 1)
+        put_affine_mesh(memory, setup, 0, c, 2.0 * $cos(rad), -1.5 * $sin(rad), 208.0 + 1.5 * $sin(rad) * 16.0,
+                        2.0 * $sin(rad), 1.5 * $cos(rad), 43.0);
+      else
+        mesh_shift(setup, 0, c, 208.0, 43.0);
+    seam_ramp(setup, 0, 0, 1);
+    for (int by = 0; by < 2; by++)
+      for (int bx = 0; bx < 4; bx++)
+        put_map(memory, setup, 0, bx, by, 0, 1, 1, 1, 0);
+    return setup;
+  endfunction
+
   // Random views and meshes within the calibration guarantee.
   function automatic svc_setup scene_random();
     svc_setup setup = new();

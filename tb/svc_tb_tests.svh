@@ -121,6 +121,7 @@
     bit done;
     bit ignored;
     int checks_before;
+    int bypass_edge;
 
     // IDCODE selected by Test-Logic-Reset, from trst_n and from TMS
     pulse_trst_n(TRST_MIN);
@@ -155,6 +156,25 @@
     tap_dr(30, 64'h2AB, data_out);
     if (data_out[29:21] !== 9'h0AB)
       fail($sformatf("MBIST_STATUS register is not 21 bits: bits 29:21 gave %03h", data_out[29:21]));
+
+    // SCAN_MODE bypasses the reset synchronisers, so presetn reaches the APB side directly. The same presetn pulse,
+    // in and out of test mode, must therefore end its first access two pclk edges apart.
+    apb_write(R_BACKGROUND, 32'h0012_3456);
+    tap_instruction(I_SCAN_MODE);
+    apb_expect(R_BACKGROUND, 32'h0012_3456, "BACKGROUND in test mode");
+    pulse_presetn(PRESET_MIN);
+    @(posedge pclk);
+    apb_expect(R_BACKGROUND, 0, "BACKGROUND after presetn in test mode");
+    bypass_edge = completion_edge;
+    tap_instruction(I_BYPASS);
+    apb_expect(R_ID, ID_VALUE, "ID after leaving test mode");
+    pulse_presetn(PRESET_MIN);
+    @(posedge pclk);
+    apb_expect(R_ID, ID_VALUE, "ID after presetn outside test mode");
+    check_preset_wait("ID read after presetn outside test mode");
+    if (completion_edge - bypass_edge != 2)
+      fail($sformatf("first access after presetn completed on pclk edge %0d in test mode and %0d outside it, expected two edges earlier in test mode",
+                     bypass_edge, completion_edge));
 
     // a scan through Pause-DR keeps its bits and drops tdo_en
     tap_instruction(I_IDCODE);
@@ -857,6 +877,14 @@
     run_frame(setup, "B withheld", 0);
     note($sformatf("B withheld: at most %0d write bursts waited for responses", axi.write_outstanding_peak));
 
+    // AWREADY held low over the last block and a late last response, which DONE must wait for
+    axi.steady(24);
+    expect_frame(setup);
+    axi.aw_pause_at = model.rows.size() - 6;
+    axi.aw_pause_cycles = 300;
+    axi.b_late_rows[model.rows[model.rows.size() - 1].address] = 400;
+    run_frame(setup, "write stall over the frame end", 0);
+
     // error responses on both ports, kept until cleared
     axi.steady(24);
     expect_frame(setup);
@@ -926,6 +954,12 @@
 
     setup = scene_wide();
     run_frame(setup, "1376-pixel view, pitch 2752");
+
+    setup = scene_minified();
+    run_frame(setup, "second camera 2:1 across, 1.5:1 down, -5 degrees");
+    if (model.split_blocks == 0 || model.footprint_error || model.tap_error)
+      fail($sformatf("minified scene: %0d split blocks, footprint error %0b, tap error %0b; expected splits and no errors",
+                     model.split_blocks, model.footprint_error, model.tap_error));
   endtask
 
   // ORDER, OVERLAP AND ABORT
@@ -975,11 +1009,33 @@
     wait_irq(4000, seen);
     if (!seen)
       fail("no interrupt after ABORT");
+    frame_over = seen;
     wait_idle(400, "after ABORT");
     if (write_check.complete())
       fail("ABORT in mid-frame: every block was still written");
     check_frame_end("ABORT in mid-frame", IRQ_ABORTED, 0);
     wait_clk(300);
+
+    // ABORT as soon as the frame runs, while the node rows of the first block row still load
+    axi.steady(40);
+    expect_frame(setup);
+    start_frame();
+    for (int k = 0; k < 100; k++) begin
+      apb_read(R_STATUS, data);
+      if (data[1])
+        break;
+    end
+    if (!data[1])
+      fail($sformatf("STATUS 0x%0h, the frame never ran before the early ABORT", data));
+    apb_write(R_CTRL, 2);
+    wait_irq(4000, seen);
+    if (!seen)
+      fail("no interrupt after the early ABORT");
+    frame_over = seen;
+    wait_idle(400, "after the early ABORT");
+    check_frame_end("early ABORT", IRQ_ABORTED, 0);
+    wait_clk(400);
+    axi.steady(20);
 
     // the next frame runs normally
     run_frame(setup, "frame after ABORT", 0);
