@@ -88,5 +88,43 @@ feed points of the R5 die; rewritten from the R10 die and run alone
 (``--only ir``) it read 0.77% on VDD (9.19 mV) and 0.76% on VSS (9.11 mV)
 against 1.6%. CI now checks that the committed feed points follow the die.
 
+Mutants
+-------
+
+The first whole runs caught 25 of 30 mutants of the draw over all modules
+(26 needed). The testbench gained checks written from the specification: no
+AXI request between a frame's end and the next START, APB access and reset
+through the test-mode bypass of the APB reset synchroniser, DONE held until a
+late last write response, a seam geometry with a minified second camera that
+fills the write queues three deep, and an ABORT right after a frame starts.
+``signoff run signoff/svc.toml --only design,bench,coverage,mutants`` on the
+frozen RTL then caught 26 of 30 over all modules and 17 of 20 in control
+logic, with coverage unchanged (98.9% of lines, 97.5% of branches) and the
+twelve runs at 12.3 s together.
+
+The survivors, and why no test catches them:
+
+========================================= ==========================================================
+mutant                                    reason
+========================================= ==========================================================
+shadow bit never reset (``core_ctrl``)    the whole shadow copy is loaded at every start before any
+                                          unit reads it
+lead compare stuck at 1 (``fetch_issue``) at most 5 parts are ahead, so the distance never exceeds
+                                          2 and the compare is always true
+frame-last flag of queue entry 2          the last row's AW always leaves before the earlier row's
+(``seam_rows``)                           response, and resets the end-of-frame count
+MBIST command stage never reset           the command matters only in reset, where the wrapper's
+(``mbist_stage``)                         own registers are reset too; every run clears the results
+``!beat_last`` stuck at 0 in the fill     the beat behind a part's last beat cannot belong to the same
+buffer's second move (``cam_engine``)     slot, since that slot's next part is not fetched yet
+``advance[2]`` stuck at 1                 matters only for a stall with stages 2 and 3 in different
+(``coord_interp``)                        rows, which P = 2 never makes (no case in 255 extra
+                                          geometries)
+``r_new`` never reset (``axi_rd``)        loaded with 0 on the first edge after reset; before that it
+                                          only drops an idle flag that is read while an abort drains
+========================================= ==========================================================
+
+These rest on reasoning and on probes of the runs, not on proofs.
+
 R10 is at RTL commit 5b106a7: 147,460 cells after synthesis, die 5090.40 x
 1270.08 um from 62% starting utilization.

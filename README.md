@@ -4,7 +4,7 @@ Ruhr-SVC is the surround-view compositor of an automotive vision SoC. It warps f
 
 ![Routed layout of run R10](doc/images/svc_routed.png)
 
-The design is **not signed off**. The whole sign-off of the routed layout R10 ended with every layout, timing and function check passing but three: the mutant bar (25 of 30 against 26), the 65-cycle block goal, which P = 2 cannot meet, and the IR check, which stopped on feed points left from the previous die and passed when run again with the corrected ones (0.77% against 1.6%). The open items stand in `signoff/pending`.
+The design is **not signed off**. The whole sign-off of the routed layout R10 ended with every layout, timing and function check passing but three: the mutant bar (25 of 30 against 26, met since with better tests: 26 of 30), the 65-cycle block goal, which P = 2 cannot meet, and the IR check, which stopped on feed points left from the previous die and passed when run again with the corrected ones (0.77% against 1.6%). The open items stand in `signoff/pending`.
 
 ## RTL freeze
 
@@ -36,8 +36,8 @@ The RTL is frozen at commit 5b106a7. Later RTL changes need a reason from a repo
 | fill to first pixel | <= 14 cycles | at most 13 over 82 waited parts (P = 2) | own bench figures on 5b106a7 |
 | MBIST | <= 20,000 core cycles | 5,157 | testbench run mbist |
 | block cycles | <= 65 | 129.0 at P = 2, open | testbench run workload |
-| coverage | 90% of lines and branches | 98.9% lines, 97.5% branches | whole sign-off of R10 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | 25 of 30 (open), 15 of 20 | whole sign-off of R10 |
+| coverage | 90% of lines and branches | 98.9% lines, 97.5% branches | whole sign-off of R10, and again with the new tests |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off `--only design,bench,coverage,mutants` on the frozen RTL with the testbench of this commit's parent |
 
 Scan shift through all 16 chains and MBIST through the TAP (with one faulty macro model caught and `rst_n` pulsed around Capture-DR) pass in simulation of the final netlist of R10, and the four-state reset check finds every control output known after reset in the RTL and both netlists.
 
@@ -45,7 +45,7 @@ Scan shift through all 16 chains and MBIST through the TAP (with one faulty macr
 
 Closed: the specification, interface and review table; the RTL at size, frozen; the testbench with its reference model; constraints for `func`, `shift`, `capture` and `mbist`; floorplan, grid, placement, scan stitching, clock trees, routing, ECO and GDS; the hand-off views (`make handoff`); the whole sign-off of the routed layout; the project's own checks, each seen to fail on a bad input.
 
-Open (`signoff/pending`): the mutant bar, the 65-cycle goal at P = 2, global-route overflow of 217 tracks over the router's reserves (detailed routing is clean), scan stitching at 3.45% of the wirelength, the split-block throughput, and the fill-to-pixel bound at P = 4.
+Open (`signoff/pending`): the 65-cycle goal at P = 2, global-route overflow of 217 tracks over the router's reserves (detailed routing is clean), scan stitching at 3.45% of the wirelength, the split-block throughput, and the fill-to-pixel bound at P = 4.
 
 ## Building and testing
 
