@@ -37,7 +37,7 @@ The RTL is frozen at commit 5b106a7. Later RTL changes need a reason from a repo
 | MBIST | <= 20,000 core cycles | 5,157 | testbench run mbist |
 | block cycles | <= 65 | 129.0 at P = 2, open | testbench run workload |
 | coverage | 90% of lines and branches | 98.9% lines, 97.5% branches | whole sign-off of R10, and again with the new tests |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off `--only design,bench,coverage,mutants` on the frozen RTL with the testbench of this commit's parent |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off `--only design,bench,coverage,mutants` on the frozen RTL with the testbench of 3c7a4ee |
 
 Scan shift through all 16 chains and MBIST through the TAP (with one faulty macro model caught and `rst_n` pulsed around Capture-DR) pass in simulation of the final netlist of R10, and the four-state reset check finds every control output known after reset in the RTL and both netlists.
 
