@@ -1,7 +1,7 @@
 Ruhr-SVC integration notes
 ==========================
 
-Ruhr-SVC is delivered as one flat hard block, ``svc_top``, in IHP SG13G2. It is a 4:1 strip of about 4474 x 1119 um in its first floorplan, and the outline is fixed at RTL freeze from the measured cell area. It has pins on its north and west edges only, because the ISP lies to the east and the display controller to the south. The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. The function, the units and the derived margins are in the Ruhr-SVC specification, and every port and register is in Ruhr-SVC interface.
+Ruhr-SVC is delivered as one flat hard block, ``svc_top``, in IHP SG13G2. It is a 4:1 strip, fixed at RTL freeze from the measured cell area at 5090.40 x 1270.08 um (run R10); the first floorplan's estimate was about 4474 x 1119 um. It has pins on its north and west edges only, because the ISP lies to the east and the display controller to the south. The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. The function, the units and the derived margins are in the Ruhr-SVC specification, and every port and register is in Ruhr-SVC interface.
 
 Clocks
 ------

@@ -416,6 +416,8 @@ core             (1.9 + 1.127) mm2 / 0.62                       4.88 mm2
 
 The floorplan makes the die a 4:1 strip and keeps the core 10.08 um in from its east and west edges and 11.34 um (three rows) in from its north and south edges. For 4.88 mm2 of core this gives 290 rows, a core of about 4453 x 1096 um and a die of about 4474 x 1119 um. A core of exactly 4:1 would be 4419 x 1105 um (width the square root of 4 x 4.88 mm2), and the round first estimate of 4440 x 1110 um lies between the two. The cell area is an estimate until synthesis, and the die is fixed at RTL freeze from the measured cell area at the same 62% starting utilization. The macros are 1.127 mm2, well above the early estimate of 0.85 mm2, which is why the core is larger than the early estimate of 4.3 mm2 in total.
 
+At RTL freeze (commit 5b106a7) synthesis gave 147,440 cells, and the placed design needs 3.16 mm2 of standard cells once scan, the trees and repair are in. The floorplan at 62% starting utilization then gives a die of 5090.40 x 1270.08 um with a core of 5070.24 x 1247.40 um (run R10).
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
