@@ -64,10 +64,23 @@ driver = "sg13g2_buf_2"
 load_ff = 30
 
 # THROUGHPUT AND TEST TIME
+# The build has PIXELS_PER_CYCLE = 2, which halves the throughput of P = 4, so
+# the 65 cycles per block of P = 4 become 130.
 [[goal]]
 figure = "bench_block_cycles"      # mean core cycles per 32x8 block, four-view workload
-max = 65
+max = 130
+
+[[goal]]
+figure = "bench_rotated_block_cycles"   # the same with every block split, 20-degree rotation
+max = 130
 
 [[goal]]
 figure = "bench_mbist_cycles"      # core cycles of one March C- run on all 20 macros
 max = 20000
+
+# OUTLINE
+# The 4:1 strip at 62% starting utilization, fixed at RTL freeze:
+# 5090.40 x 1270.08 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6466000
