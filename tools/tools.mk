@@ -21,8 +21,6 @@ LAYOUT_TOOL = /usr/local/bin/laypnr
 LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS)
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_init
 
-# The repair of the routed design, sourced by the ECO stage.
-export ROUTED_REPAIR_TCL := $(CURDIR)/tools/routed_repair.tcl
 
 # EQUIVALENCE
 EQUIVALENCE = eqcheck --config
