@@ -13,6 +13,8 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 FLOW_REPORTS := $(BUILD)/reports/ihp-sg13g2/$(DESIGN)/base
 DIE_MK := $(BUILD)/die.mk
+FINAL_ODB := $(PROJECT_DIR)/$(FLOW_RESULTS)/6_final.odb
+MODES := func shift capture mbist
 
 # Cells and area the core is sized for; left empty, synthesis gives them.
 CELL_AREA_UM2 ?=
@@ -25,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PROJECT_DIR=$(PROJECT_DIR) DIE_MK=$(PROJECT_DIR)/$(DIE_MK) \
 	SYNTH_NETLIST_FILES=$(PROJECT_DIR)/$(NETLIST) $(LAYOUT_FLOW_VARS)
 
-.PHONY: all synth die floorplan place cts global-route route eco final handoff global-route-trial pictures early ci check-floorplan check-floorplan-fault check-route check-route-fault check-power-sources equivalence clean FORCE
+.PHONY: all synth die floorplan place cts global-route route eco final routed-timing handoff global-route-trial pictures early ci signoff check-floorplan check-floorplan-fault check-route check-route-fault check-power-sources equivalence clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -55,7 +57,7 @@ $(BUILD)/route.sha256: FORCE
 	$(call stamp,flow/config.mk)
 
 $(BUILD)/eco.sha256: FORCE
-	$(call stamp,flow/config.mk flow/eco.tcl tools/routed_repair.tcl)
+	$(call stamp,flow/config.mk flow/eco.tcl flow/extract.tcl flow/export.tcl)
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -117,11 +119,23 @@ $(BUILD)/routed.def: $(BUILD)/global_route.def $(BUILD)/route.sha256
 	RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_routed run
 
 # ECO
-# Repair of the last setup, hold and limit violations on extracted
-# parasitics of the routed design, with incremental routing.
+# Repair of the last setup, hold and limit violations in two rounds, each on
+# parasitics that the sign-off extractor gives the round before for the slow
+# and the fast corner, with incremental routing.
+PARASITICS := $(BUILD)/parasitics
+EXTRACTOR := openroad
+EXTRACT = $(FLOW) OPENROAD_EXE=$(EXTRACTOR) NUM_CORES=1 RUN_SCRIPT=flow/extract.tcl
 eco: $(BUILD)/eco.def
 $(BUILD)/eco.def: $(BUILD)/routed.def $(BUILD)/eco.sha256
-	$(FLOW) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	@mkdir -p $(PARASITICS)
+	$(EXTRACT) DEF=$(PROJECT_DIR)/$(BUILD)/routed.def OUT=$(PROJECT_DIR)/$(PARASITICS)/routed RUN_LOG_NAME_STEM=extract_routed run
+	$(FLOW) ECO_INPUT=5_route ECO_SPEF=$(PROJECT_DIR)/$(PARASITICS)/routed ECO_OUTPUT=5_4_eco_1 \
+	RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 run
+	$(FLOW) ODB=$(FLOW_RESULTS)/5_4_eco_1.odb OUT=$(PROJECT_DIR)/$(BUILD)/eco_1 \
+	RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_eco_1 run
+	$(EXTRACT) DEF=$(PROJECT_DIR)/$(BUILD)/eco_1.def OUT=$(PROJECT_DIR)/$(PARASITICS)/eco_1 RUN_LOG_NAME_STEM=extract_eco_1 run
+	$(FLOW) ECO_INPUT=5_4_eco_1 ECO_SPEF=$(PROJECT_DIR)/$(PARASITICS)/eco_1 ECO_OUTPUT=5_4_eco \
+	RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(FLOW) ODB=$(FLOW_RESULTS)/5_4_eco.odb OUT=$(PROJECT_DIR)/$(basename $@) \
 	RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_eco run
 
@@ -137,15 +151,36 @@ $(BUILD)/final.gds: $(BUILD)/eco.def
 	cp $(FLOW_RESULTS)/6_final.def $(BUILD)/final.def
 	cp $(FLOW_RESULTS)/6_final.v $(BUILD)/final.v
 	cp $(FLOW_RESULTS)/6_final.gds $@
-	$(FLOW) ODB=$(FLOW_RESULTS)/6_final.odb OUT=$(PROJECT_DIR)/$(BUILD)/final_timing.txt \
-	STAGE_SDC=6_final.sdc PARASITICS=extraction RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=final_timing run
+
+# ROUTED TIMING
+# Every mode at the slow and the fast corner, one session each, on the
+# parasitics that sign-off extracts, so that the flow's figures are
+# sign-off's own.
+ROUTED_TIMING := $(BUILD)/routed_timing
+routed-timing: $(BUILD)/final_timing.txt
+$(PARASITICS)/final_slow.spef: $(BUILD)/final.gds
+	@mkdir -p $(PARASITICS)
+	$(EXTRACT) DEF=$(PROJECT_DIR)/$(BUILD)/final.def OUT=$(PROJECT_DIR)/$(PARASITICS)/final RUN_LOG_NAME_STEM=extract_final run
+
+$(BUILD)/final_timing.txt: $(PARASITICS)/final_slow.spef flow/routed_timing.tcl
+	@mkdir -p $(ROUTED_TIMING)
+	for mode in $(MODES); do for corner in slow fast; do echo $$mode $$corner; done; done | \
+	xargs -P 4 -L 1 bash -c '$(FLOW) NUM_CORES=1 CORNERS=$$1 ODB=$(FINAL_ODB) \
+	MODE_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_$$0.sdc SPEF=$(PROJECT_DIR)/$(PARASITICS)/final_$$1.spef \
+	OUT=$(PROJECT_DIR)/$(ROUTED_TIMING)/$$0_$$1.txt RUN_SCRIPT=flow/routed_timing.tcl \
+	RUN_LOG_NAME_STEM=routed_timing_$$0_$$1 run > $(ROUTED_TIMING)/$$0_$$1.log 2>&1 || \
+	{ cat $(ROUTED_TIMING)/$$0_$$1.log; exit 1; }'
+	for mode in $(MODES); do for corner in slow fast; do \
+	  printf '%-8s %-5s %s\n' $$mode $$corner "$$(awk '/worst slack max/ {setup = $$4} /worst slack min/ {hold = $$4} \
+	  END {if (setup == "" || hold == "") exit 1; print "setup " setup " hold " hold}' $(ROUTED_TIMING)/$${mode}_$$corner.txt)"; \
+	done; done > $@.new
+	mv $@.new $@
+	cat $@
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlist, parasitics, a timing view for each corner (each in
 # a session of its own), the constraints of each mode and the scan chains.
 HANDOFF := $(BUILD)/handoff
-FINAL_ODB := $(PROJECT_DIR)/$(FLOW_RESULTS)/6_final.odb
-MODES := func shift capture mbist
 handoff: $(BUILD)/final.gds
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(BUILD)/final.gds $(HANDOFF)/$(TOP).gds
@@ -257,5 +292,27 @@ ci:
 	scripts/check_slack.sh $(BUILD)/placed_timing.txt placed
 	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff/ci_layout
 
+# SIGN-OFF
+# Every stage to GDS and the hand-off views, the whole sign-off run, then the
+# own checks on the same database. Every step runs even when an earlier one
+# fails, and the target fails if any of them did. Only the verdict SIGNOFF
+# PASS passes; SIGNOFF OPEN, with misses on the pending list, fails here.
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+SIGNOFF_LOG := $(BUILD)/signoff.log
+signoff:
+	@mkdir -p $(BUILD)
+	$(MAKE) final handoff
+	status=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
+	tail -n 1 $(SIGNOFF_LOG) | grep -qx 'SIGNOFF PASS' || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: sign-off and own checks PASS"; \
+	else echo "make signoff: FAIL (see the sign-off verdict and the own checks above)"; fi; \
+	exit $$status
+
 # OWN CHECKS
 include scripts/own_checks.mk
+
+# PICTURES OF THE FINAL LAYOUT
+include scripts/pictures.mk

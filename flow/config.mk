@@ -86,10 +86,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 
 # ECO
-# Sign-off extracts the slow corner with maximum and the fast corner with
-# minimum RC, about 11% off the nominal rules that the ECO extracts with.
+# Sign-off extracts the slow corner at maximum and the fast corner at minimum
+# RC, with the capacitance of the kit's nominal rules scaled by these
+# factors; the ECO times on the same files.
+export EXTRACTION_SLOW_SCALE = 1.12
+export EXTRACTION_FAST_SCALE = 0.88
 export ECO_SETUP_MARGIN = 0.05
-export ECO_HOLD_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.02
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
