@@ -120,8 +120,9 @@ $(BUILD)/routed.def: $(BUILD)/global_route.def $(BUILD)/route.sha256
 
 # ECO
 # Repair of the last setup, hold and limit violations in two rounds, each on
-# parasitics that the sign-off extractor gives the round before for the slow
-# and the fast corner, with incremental routing.
+# parasitics that the sign-off extractor gives the round before, with
+# incremental routing: limits, setup and hold at both corners, then hold at
+# the fast corner alone.
 PARASITICS := $(BUILD)/parasitics
 EXTRACTOR := openroad
 EXTRACT = $(FLOW) OPENROAD_EXE=$(EXTRACTOR) NUM_CORES=1 RUN_SCRIPT=flow/extract.tcl
@@ -134,7 +135,7 @@ $(BUILD)/eco.def: $(BUILD)/routed.def $(BUILD)/eco.sha256
 	$(FLOW) ODB=$(FLOW_RESULTS)/5_4_eco_1.odb OUT=$(PROJECT_DIR)/$(BUILD)/eco_1 \
 	RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_eco_1 run
 	$(EXTRACT) DEF=$(PROJECT_DIR)/$(BUILD)/eco_1.def OUT=$(PROJECT_DIR)/$(PARASITICS)/eco_1 RUN_LOG_NAME_STEM=extract_eco_1 run
-	$(FLOW) ECO_INPUT=5_4_eco_1 ECO_SPEF=$(PROJECT_DIR)/$(PARASITICS)/eco_1 ECO_OUTPUT=5_4_eco \
+	$(FLOW) CORNERS=fast ECO_INPUT=5_4_eco_1 ECO_SPEF=$(PROJECT_DIR)/$(PARASITICS)/eco_1 ECO_OUTPUT=5_4_eco \
 	RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(FLOW) ODB=$(FLOW_RESULTS)/5_4_eco.odb OUT=$(PROJECT_DIR)/$(basename $@) \
 	RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_eco run
@@ -178,26 +179,7 @@ $(BUILD)/final_timing.txt: $(PARASITICS)/final_slow.spef flow/routed_timing.tcl
 	cat $@
 
 # HAND-OFF VIEWS
-# GDS, abstract, netlist, parasitics, a timing view for each corner (each in
-# a session of its own), the constraints of each mode and the scan chains.
-HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/final.gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(BUILD)/final.gds $(HANDOFF)/$(TOP).gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/$(TOP).spef
-	$(FLOW) ODB=$(FINAL_ODB) OUT=$(PROJECT_DIR)/$(HANDOFF)/$(TOP).lef \
-	RUN_SCRIPT=flow/write_lef.tcl RUN_LOG_NAME_STEM=handoff_lef run
-	for corner in slow typ fast; do \
-	  $(FLOW) CORNERS=$$corner ODB=$(FINAL_ODB) OUT=$(PROJECT_DIR)/$(HANDOFF)/$(TOP)_$$corner.lib \
-	  RUN_SCRIPT=flow/write_liberty.tcl RUN_LOG_NAME_STEM=handoff_lib_$$corner run; \
-	done
-	for mode in $(MODES); do \
-	  $(FLOW) ODB=$(FINAL_ODB) MODE_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_$$mode.sdc \
-	  OUT=$(PROJECT_DIR)/$(HANDOFF)/$(TOP)_$$mode.sdc RUN_SCRIPT=flow/write_mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode run; \
-	done
-	$(FLOW) ODB=$(FINAL_ODB) OUT=$(PROJECT_DIR)/$(HANDOFF)/$(TOP).scan \
-	RUN_SCRIPT=flow/scan_description.tcl RUN_LOG_NAME_STEM=handoff_scan run
+include scripts/handoff.mk
 
 # GLOBAL ROUTE TRIAL
 # Overflow of the placed design before the clock tree, and pictures over the
@@ -294,10 +276,11 @@ ci:
 
 # SIGN-OFF
 # Every stage to GDS and the hand-off views, the whole sign-off run, then the
-# own checks on the same database. Every step runs even when an earlier one
-# fails, and the target fails if any of them did. Only the verdict SIGNOFF
-# PASS passes; SIGNOFF OPEN, with misses on the pending list, fails here.
-# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
+# own checks and the checks of the views on the same database, each with its
+# fault case. Every step runs even when an earlier one fails, and the target
+# fails if any of them did. Only the verdict SIGNOFF PASS passes; SIGNOFF
+# OPEN, with misses on the pending list, fails here. SIGNOFF_RECORD=--record
+# writes the run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 SIGNOFF_LOG := $(BUILD)/signoff.log
 signoff:
@@ -306,7 +289,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
 	tail -n 1 $(SIGNOFF_LOG) | grep -qx 'SIGNOFF PASS' || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks handoff-checks own-checks-faults handoff-checks-faults || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: sign-off and own checks PASS"; \
 	else echo "make signoff: FAIL (see the sign-off verdict and the own checks above)"; fi; \
 	exit $$status

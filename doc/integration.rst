@@ -1,7 +1,74 @@
 Ruhr-SVC integration notes
 ==========================
 
-Ruhr-SVC is delivered as one flat hard block, ``svc_top``, in IHP SG13G2. It is a 4:1 strip, fixed at RTL freeze from the measured cell area at 5090.40 x 1270.08 um (run R10); the first floorplan's estimate was about 4474 x 1119 um. It has pins on its north and west edges only, because the ISP lies to the east and the display controller to the south. The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. The function, the units and the derived margins are in the Ruhr-SVC specification, and every port and register is in Ruhr-SVC interface.
+Ruhr-SVC is delivered as one flat hard block, ``svc_top``, in IHP SG13G2. It is a 4:1 strip, fixed at RTL freeze from the measured cell area at 5090.40 x 1270.08 um (run R10), with pins on its north and west edges only, because the ISP lies to the east and the display controller to the south. The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. The function, the units and the derived margins are in the Ruhr-SVC specification, and every port and register is in Ruhr-SVC interface. Figures below that come from a layout are those of run R10.
+
+Outline and placement
+---------------------
+
+================= ==============================================================
+item              value
+================= ==============================================================
+outline           5090.40 x 1270.08 um, origin at the south-west corner
+core              10.08 um in from the east and west edges, 11.34 um from the
+                  north and south edges
+orientation       R0 only, so that the AXI pins face the fabric to the north and
+                  the APB, TAP and scan pins the west
+layers used       Metal1 to TopMetal1, all blocked over the whole outline except
+                  the twelve supply taps on TopMetal1
+free for the SoC  TopMetal2
+================= ==============================================================
+
+The LEF abstract blocks every layer up to TopMetal1 over the whole outline, so the SoC routes over the block on TopMetal2 only. The signal pins sit on the die edge and are reached from outside it.
+
+Pins
+----
+
+Pins are placed by interface, and within a group in the order of their names with bus bits in index order. The pin order view lists every pin with its interface, layer, position and direction, and it equals the LEF. North pins are Metal2 shapes of 0.20 x 0.72 um on a 1.92 um pitch, west pins Metal3 shapes of 0.72 x 0.20 um on a 1.68 um pitch. Positions are pin centres.
+
+====== ========== ============================================ ====== ==================================
+edge   order      pins                                         count  position (um)
+====== ========== ============================================ ====== ==================================
+north  1 to 323   ``axi_rd_*``, west to east                   323    x = 1896.96 to 2515.20
+north  324, 325   ``clk``, ``rst_n``                           2      x = 2540.64, 2550.24
+north  326 to 538 ``axi_wr_*``, west to east                   213    x = 2575.20 to 2982.24
+west   1 to 90    ``pclk``, ``presetn``, ``apb_*``, north to   90     y = 1230.18 to 1080.66
+                  south
+west   91 to 97   ``irq``, ``tck``, ``trst_n``, ``tms``,       7      y = 1078.98 to 1068.90
+                  ``tdi``, ``tdo``, ``tdo_en``
+west   98 to 130  ``scan_en``, ``scan_in[15:0]``,              33     y = 1067.22 to 1013.46
+                  ``scan_out[15:0]``
+south, east       none
+====== ========== ============================================ ====== ==================================
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, and the macros' array supply is joined to VDD inside it. Its grid ends in TopMetal1 straps 8 um wide that run the height of the core, 48 of VDD at a pitch of W / 48 (106.05 um) and 47 of VSS, each 40 um east of a VDD strap. The chip grid on TopMetal2 feeds the block through twelve taps on these straps, one VDD and one VSS tap at each of x = (k + 0.5) W / 6 for k = 0 to 5, at mid-height, VDD 20 um west of that line and VSS 20 um east of it. In the LEF each tap is a supply pin, an 8 x 8 um square of TopMetal1 centred on its strap, and TopMetal1 is open only there.
+
+==== ================ ================
+k    VDD (x, y) um    VSS (x, y) um
+==== ================ ================
+0    404.20, 635.04   444.20, 635.04
+1    1252.60, 635.04  1292.60, 635.04
+2    2101.00, 635.04  2141.00, 635.04
+3    2949.40, 635.04  2989.40, 635.04
+4    3797.80, 635.04  3837.80, 635.04
+5    4646.20, 635.04  4686.20, 635.04
+==== ================ ================
+
+The SoC lands its TopMetal2 grid on the twelve squares with TopVia2 arrays and needs no other connection. The taps are the sources of the block's own IR sign-off, so a landing elsewhere on the straps is not covered by it.
+
+The limit is a static drop of 2% per rail at 1.25 times the four-view load, counted from the chip's supply to the cells, and the drops of the chip grid and the block add. Run R10 measured the block's share from its taps at sign-off.
+
+====== ============================= ==================================
+rail   block, from its taps (R10)    left for the chip grid up to them
+====== ============================= ==================================
+VDD    0.766% (9.19 mV)              1.234% (14.8 mV of 1.2 V)
+VSS    0.759% (9.11 mV)              1.241% (14.9 mV)
+====== ============================= ==================================
+
+Sign-off gave the block 208 mW at the typical corner with the activity of the sustained four-view run (R10), which is 174 mA at 1.2 V, or about 29 mA per VDD tap with equal shares (36 mA at 1.25 times the load).
 
 Clocks
 ------
@@ -14,24 +81,45 @@ clock pin   function  ``shift``, ``capture`` notes
 ``tck``     25 MHz    25 MHz                 TAP
 =========== ========= ====================== ==================================
 
-The three clocks are asynchronous to each other in function and during MBIST, and the block synchronises every crossing itself. In ``shift`` and ``capture`` the tester drives all three pins from one 25 MHz waveform, so the SoC's test clock selection must route the tester clock to all three. Each clock pin is assumed to be driven by a ``sg13g2_buf_8``. The block contains its own clock trees, and the latency from each clock pin to the registers is given in the block's Liberty views.
+The three clocks are asynchronous to each other in function and during MBIST, and the block synchronises every crossing itself. In ``shift`` and ``capture`` the tester drives all three pins from one 25 MHz waveform, so the SoC's test clock selection must route the tester clock to all three. Each clock pin is assumed to be driven by a ``sg13g2_buf_8``.
+
+The block contains its own clock trees. The insertion delay below is the arrival at the block's registers, from sign-off's clock report of R10 in the functional mode (the mean of early and late arrival, ``sg13g2_buf_8`` driver included). The port budgets count from the mean.
+
+======== ========================= ========================= =========================
+clock    slow (1.08 V, 125 C)      typical (1.2 V, 25 C)     fast (1.32 V, -40 C)
+======== ========================= ========================= =========================
+``clk``  1.965 (1.843 to 2.150)    1.241 (1.156 to 1.362)    0.827 (0.765 to 0.908)
+``pclk`` 1.558 (1.512 to 1.612)    0.985 (0.956 to 1.021)    0.656 (0.638 to 0.679)
+``tck``  1.268 (1.250 to 1.277)    0.824 (0.817 to 0.832)    0.565 (0.559 to 0.573)
+======== ========================= ========================= =========================
+
+All figures are in ns: the mean over the clock's registers, with the earliest and latest register in brackets. The Liberty views give the same insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin, without the driver.
+
+The macros' clock pins are clocked ahead of the registers, so that their input hold is met without delay cells (section Macro timing of the Ruhr-SVC specification). The flow places that branch to lead the registers' mean by ``MACRO_CLOCK_LEAD``, 0.8 ns. On R10 with sign-off's parasitics the 20 macros lead the registers' mean by 0.708 ns at the slow corner, 0.409 ns at typical and 0.242 ns at fast, since the lead is made of buffer delay and shrinks with it. The ``clk`` branch that the SoC sees is therefore shorter to the macros than to the registers, which is why the earliest figure of the Liberty views' ``clk`` tree (1.056 ns at slow) lies below the register range.
 
 Resets
 ------
 
-Each reset asserts asynchronously and is released through a two-flop synchroniser on its own clock inside the block, so the SoC may release it at any time. The minimum lengths below come from the Ruhr-SVC specification, section Resets.
+Each reset asserts asynchronously and is released through a two-flop synchroniser on its own clock inside the block, so the SoC may release it at any time. The reset pins have no timing arcs in the Liberty views, because their only constraint is a bound of one core period (7.8125 ns) from the pin to the synchronisers, which the block meets.
 
-============ ============================= ===============================
-reset        clears                        minimum length
-============ ============================= ===============================
-``rst_n``    core and both AXI ports       4 ``pclk`` cycles (80 ns)
-``presetn``  APB side and register file    2 ``pclk`` cycles (40 ns)
-``trst_n``   TAP                           2 ``tck`` cycles (80 ns)
-============ ============================= ===============================
+============ ============================= =============================== ==============================================
+reset        clears                        minimum length                  alone, while the other domains run
+============ ============================= =============================== ==============================================
+``rst_n``    core and both AXI ports       4 ``pclk`` cycles (80 ns)       ends a running frame at once and clears the
+                                                                           shadow copy; the APB side sees busy fall
+                                                                           without done and reports an aborted frame
+``presetn``  APB side and register file    2 ``pclk`` cycles (40 ns)       clears the registers; a running frame goes on
+                                                                           with its shadow copy, its done is discarded,
+                                                                           and START is refused until busy has fallen
+``trst_n``   TAP                           2 ``tck`` cycles (80 ns)        drops test mode and the MBIST request; a run
+                                                                           stops and the macros return to functional
+                                                                           access
+============ ============================= =============================== ==============================================
 
 - ``rst_n`` is the ARESETn of both AXI ports. The fabric's side of the two ports must be reset with it, because the block forgets its outstanding reads and writes, and responses to them arriving after the reset would not be expected.
+- A core reset during MBIST also stops the run. The TAP keeps the results of the last completed run, and the done bit reads 0. If MBIST_RUN is still the current instruction, a new run starts once the reset has ended.
 - After ``presetn`` is released PREADY stays low for 4 ``pclk`` cycles, so the first APB transfer after a reset takes that much longer.
-- A reset of one domain alone is allowed at any time. What it does to a running frame and to MBIST is given in the Ruhr-SVC specification, sections Start, busy and done and MBIST.
+- No port accepts or starts a transfer while the logic behind it is in reset. The details are in the Ruhr-SVC specification, sections Resets and Start, busy and done.
 - In test mode the synchronisers are bypassed, and the tester controls the three resets directly.
 
 Ports
@@ -40,7 +128,7 @@ Ports
 Budgets, drivers and loads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every input goes into a register beside its pin and every output comes from one. The block is closed against the budgets below, which are the time outside the block, counted from the clock edge at the block's clock pin. An input must arrive at its pin within the budget after the edge. An output may take the budget from its pin to the capturing register, setup included. The block assumes that every input is driven by a ``sg13g2_buf_2`` and that every output drives 30 fF.
+Every input goes into a register beside its pin and every output comes from one. The block is closed against the budgets below, which are the time outside the block, counted from the mean arrival of the clock at the block's registers (the insertion delay under Clocks). The SoC's registers that face the block must therefore be clocked at that arrival for the budgets to hold. An input must arrive at its pin within the budget after the edge. An output may take the budget from its pin to the capturing register, setup included. The block assumes that every input is driven by a ``sg13g2_buf_2`` and that every output drives 30 fF.
 
 ============================================ ======== ====== ============== ========
 ports                                        clock    period outside        inside
@@ -65,75 +153,96 @@ AXI ports
 
 The read port reads source rows with ID 0 (bursts of at most 4 beats) and node rows and block-map rows with ID 1 (at most 16 beats). Reads of one ID must return in order, and the two IDs may interleave at beat boundaries. The write port writes one 4-beat burst of 64 bytes for each 32-pixel output row, with ID 0, and keeps up to 8 bursts waiting for their responses. No burst crosses a 4 KB boundary.
 
-The fabric should meet the following figures, derived for four 1920x1080 views at 60 frames/s (1,944,000 blocks/s).
+The fabric should meet the following figures, derived for the specified rate of four 1920x1080 views at 60 frames/s (1,944,000 blocks/s). This build runs at half that rate (section Known limits of this build), and needs half the bandwidth.
 
 - Writes are 1920 x 1080 x 2 bytes x 4 views x 60 = 995 MB/s, 32 W beats in every 65 cycles.
 - Reads are 27 beats a block for a block from one camera at unit scale and 54 for a seam block, plus about 1.1 beats of node and map rows. That is 1.75 GB/s if every block came from one camera and 3.43 GB/s if every block were a seam block. The read port itself carries up to one 32-byte beat per cycle, 4.1 GB/s.
 - The read latency, from the AR handshake to the first R beat, is hidden up to 36 cycles by the reset value of FRAME.LEAD, 40 cycles, because LEAD must be at least the latency plus 4. A fabric with a longer worst latency needs a larger LEAD.
 - To keep R busy at one beat per cycle across 32 cycles of latency, about 32 beats, or 11 three-beat bursts, are outstanding at a time, and the fabric must accept that many reads from this port.
 
-The 65 cycles per block hold only for the workload geometry given in the Ruhr-SVC specification, section Pipeline and cycle counts. In particular a camera rotated by 20 degrees splits every block, and four such views run at about 41 frames/s.
+Timing views
+~~~~~~~~~~~~
 
-Pins
-----
-
-The pins are placed by interface on two edges, and the LEF view gives their exact positions. Within a group they are in the order of their names, with bus bits in index order.
-
-=========== ===================================== ==============================================================
-edge        position                              pins, in order
-=========== ===================================== ==============================================================
-north       centre                                ``clk``, ``rst_n``, west to east
-north       ending a little west of the centre    ``axi_rd_*``, west to east
-north       starting a little east of the centre  ``axi_wr_*``, west to east
-west        from near the north-west corner down  ``pclk``, ``presetn``, ``apb_*`` and ``irq``, then ``tck``,
-                                                  ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, then
-                                                  ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-south, east                                       none
-=========== ===================================== ==============================================================
-
-Power
------
-
-The block has one supply pair, VDD and VSS, and the macros' array supply is joined to VDD inside it. The chip grid on TopMetal2 feeds the block through six VDD and six VSS taps onto the block's TopMetal1 straps. One pair sits at each of x = (k + 0.5) W / 6 for k = 0 to 5, where W is the die width, at mid-height, with VDD 20 um west of that line and VSS 20 um east of it. For the first die (about 4474 x 1119 um) they are at the following points, measured from the die's south-west corner.
-
-==== ============== ==============
-k    VDD (x, y) um  VSS (x, y) um
-==== ============== ==============
-0    353, 559       393, 559
-1    1098, 559      1138, 559
-2    1844, 559      1884, 559
-3    2590, 559      2630, 559
-4    3335, 559      3375, 559
-5    4081, 559      4121, 559
-==== ============== ==============
-
-The points move with the die when it is fixed at RTL freeze. They are the sources of the block's own IR sign-off, so the SoC must connect its TopMetal2 grid there and needs no other connection. The block's limit is a static drop of 2% per rail at 1.25 times the four-view load (1.6% at the load itself, 19.2 mV of 1.2 V), counted from the taps. The drop of the chip grid up to the taps adds to it and is the SoC's share. We expect 200 to 300 mW at the typical corner, or 28 to 42 mA per VDD tap. This is an estimate until the power of the sustained workload run is taken on the routed design.
+There is one Liberty view for each corner, slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), each written in a session that held only that corner and the parasitics that sign-off timed it with. The views assume no driver on the pins, so the SoC's own drivers count once. They are meant to be timed as the block was signed off: with the 5% early and late derate on cell and net delays applied to the block's instance as to every other cell, and with the clocks propagated. Timed so, in a wrapper with the drivers, loads and budgets above, every output's setup and hold slack came within 36 ps of the block's own sign-off at every corner, and no input's slack came out more than 26 ps above it (run record Hand-off views). Output hold read up to 27 ps better in the view than at sign-off, which the SoC should keep as margin.
 
 Test
 ----
 
-- Scan: load the TAP instruction SCAN_MODE, which holds test mode at 1 while it is the current instruction. Then shift the 16 chains with ``scan_en`` high and capture with it low, at 25 MHz. The TAP's state, instruction and test-mode registers are not on the chains, so test mode stays set while the chains shift.
-- MBIST: load MBIST_RUN with ``clk`` running at 128 MHz. A request made during a frame waits until the frame has ended. A run takes about 5,200 core cycles (about 41 us, or about 1,020 TCK cycles at 25 MHz), and STATUS.BUSY is high while it runs. Keep MBIST_RUN as the current instruction until the run has ended, because any other instruction drops the request and stops an unfinished run. Then load MBIST_STATUS and shift out 21 bits, ``{fail[19:0], done}``. The instruction codes are in the Ruhr-SVC specification, section TAP instructions.
+Scan
+~~~~
+
+#. Drive ``clk``, ``pclk`` and ``tck`` from one 25 MHz tester clock, with inputs changing at its falling edge.
+#. With ``trst_n`` high, take the TAP through Test-Logic-Reset to Run-Test/Idle and load SCAN_MODE (``0010``). Test mode is 1 from Update-IR for as long as SCAN_MODE is the current instruction, and the reset synchronisers are bypassed. Hold ``rst_n``, ``presetn`` and ``trst_n`` high and ``tms`` low from then on, so that the TAP stays in Run-Test/Idle while ``tck`` clocks the chains.
+#. Shift with ``scan_en`` high and capture with it low, at 25 MHz.
+#. Load another instruction, or pulse ``trst_n``, to leave test mode.
+
+The TAP's state, instruction and test-mode registers are not on the chains, so test mode stays set while the chains shift. There are 16 chains with 28,259 scan flops, chains 0 to 2 of 1,767 flops and chains 3 to 15 of 1,766, so a load takes 1,767 shift cycles. Chain 0 starts on ``tck`` flops and passes to ``pclk``, and chain 1 passes from ``pclk`` to ``clk``, each through one lockup latch. The scan chain description gives the flops of every chain in shift order with their clock domain.
+
+MBIST
+~~~~~
+
+#. Keep ``clk`` running at 128 MHz and load MBIST_RUN (``0011``). A request made during a frame waits until the frame has ended.
+#. Stay in Run-Test/Idle with MBIST_RUN current until the run has ended. Any other instruction drops the request and stops an unfinished run. A run took 5,157 core cycles in the testbench (about 40.3 us, or 1,008 ``tck`` cycles at 25 MHz, against the limit of 20,000 core cycles), and STATUS.BUSY is high while it runs.
+#. Load MBIST_STATUS (``0100``) and shift out 21 bits, least significant first.
+
+========= =========================================================================
+bit       meaning
+========= =========================================================================
+0         done: the run has completed and the fail bits are its results
+1 to 8    ``fail[7:0]``, window macros of engine 0, macro 2 x row bank + word bank
+9 to 16   ``fail[15:8]``, window macros of engine 1, in the same order
+17 to 20  ``fail[19:16]``, mesh macros of cameras 0 to 3
+========= =========================================================================
+
+A fail bit is 1 for a macro that failed. After a TAP reset the fail bits read all ones until a run completes. The instruction codes and the IDCODE are in the Ruhr-SVC specification, section TAP instructions.
 
 Hand-off views
 --------------
 
-The Makefile writes the views below from the routed database. None of them exists before the first full layout pass.
+``make handoff`` writes the views below from the routed database, and ``make handoff-checks`` checks them as described in the run record Hand-off views.
 
 ============================ ==============================================================
 view                         content
 ============================ ==============================================================
-GDS                          the whole block with cells and macros merged
-LEF                          outline, pins, obstructions on Metal1 to TopMetal1
-Liberty                      one timing view per corner, slow (1.08 V, 125 C) and fast
-                             (1.32 V)
+GDS                          the whole block with the macros' layout merged
+LEF                          outline, signal pins, the twelve supply taps, obstructions on
+                             Metal1 to TopMetal1
+Liberty                      one view per corner: slow, typical and fast
 netlist                      the final routed netlist with scan chains
-SPEF                         parasitics of the routed design
-SDC                          one per mode: ``func``, ``shift``, ``capture``, ``mbist``
-scan chain description       for each chain its pins, the flops in shift order with their
-                             clock domain, and the lockup latches
-TAP instruction table        Ruhr-SVC specification, section TAP instructions
+SPEF                         one per corner, slow and fast, as sign-off timed them
+                             (capacitance scaled by 1.12 and 0.88 through the header's unit)
+SDC                          one per mode: ``func``, ``shift``, ``capture``, ``mbist``, read
+                             against the netlist
+pin order                    every pin in order along its edge, with interface, layer,
+                             position and direction
+scan chain description       the shift procedure and, for each chain, its pins, its flops
+                             in shift order with their clock domain, and the lockup latches
+TAP instruction table        instructions, codes, data registers and the IDCODE fields,
+                             written from the RTL
 ============================ ==============================================================
+
+Known limits of this build
+--------------------------
+
+- The build has two output pixels per cycle (``PIXELS_PER_CYCLE`` = 2), chosen by cell count. Four pixels per cycle would need 169,116 cells at synthesis, far above the planned 105,000 and above the size of about 150,000 cells at which the whole sign-off runs. A whole block takes 129 cycles, so the block composes four 1920x1080 views at about 30 frames/s, or two at 60.
+- A camera rotated by 20 degrees at unit scale splits every block into halves, which took 130 cycles a block in the rotated run, about 30 frames/s for four such views. This is a limit of the architecture (two-block windows of 64 x 16 pixels).
+
+The open items of the sign-off configuration stand as follows.
+
+========================= ====================================================================================
+item                      state
+========================= ====================================================================================
+block cycles              129.0 cycles a block in the sustained run against the specified 65, which holds only
+                          at four pixels per cycle
+global-route overflow     217 tracks over the global router's adjusted capacity on 215 edges (R10); detailed
+                          routing ended with no violation
+scan stitching            3.45% of the routed wirelength against 3%, because the domain order makes long hops
+split blocks              130 cycles a block when every block splits, as above
+fill-to-pixel bound       14 cycles held by measurement (at most 13) at two pixels per cycle, not by proof;
+                          missed at four (16 cycles in a trial run)
+placed setup and hold     -0.352 ns and -0.676 ns in the flow's estimate before the clock tree; the routed
+                          layout meets both at sign-off
+========================= ====================================================================================
 
 Software
 --------

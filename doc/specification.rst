@@ -227,18 +227,33 @@ Every flop is a scan flop, except the TAP's state, instruction and test-mode reg
 TAP instructions
 ~~~~~~~~~~~~~~~~
 
-The IR is 4 bits long and captures ``0001``.
+The IR is 4 bits long and captures ``0001``. Codes are shifted in least significant bit first.
 
-============== ====== =========== =========================================================
-instruction    code   data reg.   action
-============== ====== =========== =========================================================
-IDCODE         0001   32 bits     loaded in Test-Logic-Reset; the value is the top-level
-                                  parameter ``IDCODE``
-SCAN_MODE      0010   BYPASS      test mode is 1 while this is the current instruction
-MBIST_RUN      0011   BYPASS      requests an MBIST run while this is the current instruction
-MBIST_STATUS   0100   21 bits     captures {fail[19:0], done}, done in bit 0
-BYPASS         1111   1 bit       also every other code
-============== ====== =========== =========================================================
+============ ==== ============= ====== ================================================================
+instruction  code data register length action
+============ ==== ============= ====== ================================================================
+IDCODE       0001 IDCODE        32     current after Test-Logic-Reset; captures the IDCODE value
+SCAN_MODE    0010 BYPASS        1      ``test_mode`` is 1 while this is the current instruction
+MBIST_RUN    0011 BYPASS        1      ``mbist_request`` is 1 while this is the current instruction
+MBIST_STATUS 0100 MBIST status  21     captures {``fail[19:0]``, ``done_sync``}, ``done_sync`` in bit 0
+BYPASS       1111 BYPASS        1      also every code not listed
+============ ==== ============= ====== ================================================================
+
+MBIST status holds the 20 per-macro fail bits and the synchronised done (section MBIST).
+
+The IDCODE value is the top-level parameter ``IDCODE``, which the SoC sets to its own value. The default is as follows.
+
+============ ===== ==========
+IDCODE field bits  value
+============ ===== ==========
+version      31:28 0x1
+part number  27:12 0x0536
+manufacturer 11:1  0x000
+fixed        0     1
+whole        31:0  0x10536001
+============ ===== ==========
+
+``scripts/tap_table.py`` writes both tables from the RTL for the hand-off, and ``make check-tap-table`` fails when this section differs from them.
 
 TDO changes on the rising edge of ``tck`` and ``tdo_en`` is high in Shift-IR and Shift-DR. The integration notes explain why this block does not use the falling edge.
 

@@ -1,7 +1,3 @@
-# Scan chain description of a saved stage, traced from each scan_in pin to
-# its scan_out pin through buffers and lockup latches. It stops with an error
-# where a chain breaks the scan targets, so a stale or broken database never
-# yields a description. Environment: ODB, OUT, SCAN_CHAINS.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -91,6 +87,27 @@ proc next_element {net} {
   return [lindex $found 0]
 }
 
+# Clock domains along a chain, with the lockup latch between two of them
+proc stretches {elements} {
+  set parts {}
+  set first ""
+  foreach element $elements {
+    lassign $element kind index clock name
+    if {$kind eq "lockup"} {
+      lappend parts "$clock flops $first to $last" "lockup $name"
+      set first ""
+      continue
+    }
+    if {$first eq ""} {
+      set first $index
+    }
+    set last $index
+    set domain $clock
+  }
+  lappend parts "$domain flops $first to $last"
+  join $parts ", "
+}
+
 # TRACE
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -150,6 +167,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   lappend lengths $flops
   lappend lines "chain $chain scan_in\[$chain\] scan_out\[$chain\] flops $flops lockups $lockups"
+  lappend lines "#   stretches: [stretches $elements]"
   foreach element $elements {
     lassign $element kind index clock name
     lappend lines [format "  %-6s %5d  %-5s %s" $kind $index $clock $name]
@@ -157,6 +175,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # TARGETS
+# A chain that breaks the scan targets stops the script, so a stale or broken
+# database never yields a description.
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set chained [tcl::mathop::+ {*}$lengths]
@@ -178,9 +198,31 @@ foreach net [$block getNets] {
 
 set out [open $::env(OUT) w]
 puts $out "# Scan chains of [$block getName], traced from the layout database by flow/scan_description.tcl."
-puts $out "# Each chain shifts from its scan_in pin to its scan_out pin in the order listed. A lockup latch is"
-puts $out "# transparent while the clock of the flop before it is low."
-puts $out [format "# %d chains, %d to %d flops, %d scan flops" $chains $shortest $longest $chained]
+puts $out [format "# %d chains, %d to %d flops, %d scan flops." $chains $shortest $longest $chained]
+puts $out "#"
+puts $out "# SHIFT PROCEDURE"
+puts $out "# 1. Drive clk, pclk and tck from one tester clock of 25 MHz (40 ns). Inputs change at its"
+puts $out "#    falling edge; outputs are strobed before the next rising edge."
+puts $out "# 2. With trst_n high, hold tms high for five tck cycles (Test-Logic-Reset), then low (Run-Test/Idle)."
+puts $out "# 3. Load the TAP instruction SCAN_MODE, 0010, least significant bit first. Test mode is 1 from"
+puts $out "#    Update-IR on, for as long as SCAN_MODE is the current instruction. The reset synchronisers are"
+puts $out "#    then bypassed: hold rst_n and presetn high, and trst_n high, since a TAP reset ends test mode."
+puts $out "#    Keep tms low from here on, so that the TAP stays in Run-Test/Idle while tck shifts the chains."
+puts $out "# 4. Shift with scan_en high. Each rising edge moves every chain by one element, and scan_out\[n\]"
+puts $out "#    shows the bit that entered scan_in\[n\] as many edges earlier as chain n has flops. A load takes"
+if {$shortest < $longest} {
+  puts $out [format "#    %d edges; the chains of %d flops take one leading padding bit." $longest $shortest]
+} else {
+  puts $out [format "#    %d edges." $longest]
+}
+puts $out "# 5. Capture with scan_en low and one pulse of the tester clock, then unload with scan_en high while"
+puts $out "#    the next pattern is loaded."
+puts $out "# 6. Loading another instruction, or trst_n low, ends test mode."
+puts $out "#"
+puts $out "# A chain lists its flops in shift order, from scan_in to scan_out, with the clock pin that clocks"
+puts $out "# each flop (\"inverted\" for its falling edge). A lockup latch is transparent while the clock of"
+puts $out "# the flop before it is low, and it holds the bit for the half cycle in which the next domain's"
+puts $out "# clock may arrive late. The stretches line gives the domains of the chain in order."
 puts $out [join $lines \n]
 close $out
 

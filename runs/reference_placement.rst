@@ -35,11 +35,9 @@ Global route
 The trial route (before the clock tree, without repair) left 3,435 tracks
 over the adjusted capacity on 2,677 gcell edges, with no edge short of its raw
 tracks. 0.9% of the die is above what detailed routing can fill, up to 176%
-near (2016, 245) um::
-
-  [WARNING GRT-9012] 1% of the die asks for more than detailed routing can fill,
-  up to 176% near (2016.0, 244.8) um. With 1371 tracks over 115% and 0 gcell
-  edges short of free tracks (1.3 tracks a crowded gcell), it is unlikely to close
+near (2016, 245) um. The router counted 1,371 tracks over 115% of what
+detailed routing can fill, no gcell edge short of free tracks, and judged
+that the route was unlikely to close.
 
 The map (``build/svc/global_route/congestion.png``, from ``make pictures``)
 puts the crowded gcells in three places:

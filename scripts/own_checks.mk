@@ -68,15 +68,16 @@ own-reset-sim-fault:
 
 # CORE-DOMAIN SKEW
 # Arrivals at the register and macro clock pins of a saved stage, by default
-# the final one with extracted parasitics.
+# the final one with the slow corner's parasitics as sign-off extracts them.
 OWN_CLOCK_STAGE ?= 6_final
-OWN_CLOCK_PARASITICS ?= extraction
+OWN_CLOCK_PARASITICS ?= spef
+OWN_CLOCK_SPEF ?= $(PARASITICS)/final_slow.spef
 own-clock-arrivals:
 	@mkdir -p $(dir $(OWN_SKEW_REPORT))
 	@test -f $(FLOW_RESULTS)/$(OWN_CLOCK_STAGE).odb || \
 	{ echo "SKEW FAIL: no database $(FLOW_RESULTS)/$(OWN_CLOCK_STAGE).odb"; exit 1; }
 	$(FLOW) NUM_CORES=$(OWN_THREADS) ODB=$(FLOW_RESULTS)/$(OWN_CLOCK_STAGE).odb STAGE_SDC=$(OWN_CLOCK_STAGE).sdc \
-	PARASITICS=$(OWN_CLOCK_PARASITICS) OUT=$(PROJECT_DIR)/$(OWN_SKEW_REPORT) \
+	PARASITICS=$(OWN_CLOCK_PARASITICS) SPEF=$(PROJECT_DIR)/$(OWN_CLOCK_SPEF) OUT=$(PROJECT_DIR)/$(OWN_SKEW_REPORT) \
 	RUN_SCRIPT=scripts/own_clock_arrivals.tcl RUN_LOG_NAME_STEM=own_clock_arrivals run
 
 own-skew: own-clock-arrivals

@@ -1,13 +1,13 @@
 # Clock arrival at every register clock pin and every macro clock pin at the
 # slow corner. Environment: ODB, STAGE_SDC, PARASITICS (placement,
-# global_routing or extraction) and OUT.
+# global_routing or spef, with the slow corner's file in SPEF) and OUT.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ODB)] $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 switch $::env(PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
-  extraction { extract_parasitics -ext_model_file $::env(RCX_RULES) }
+  spef { read_spef -corner slow $::env(SPEF) }
 }
 
 proc arrival {clock pin} {
