@@ -52,6 +52,9 @@ export WINDOW_PAIR_GAP = 8
 export WINDOW_CENTRE_GAP = 900
 export MESH_CHANNEL = 60
 export MACRO_HALO = 4
+# Height in um of the band above each engine's window macros that is kept
+# free of cells (flow/macros.tcl)
+export MOUTH_BAND = 80
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70
@@ -92,7 +95,7 @@ export FLOW_SDC = $(SDC_FILE)
 export EXTRACTION_SLOW_SCALE = 1.12
 export EXTRACTION_FAST_SCALE = 0.88
 export ECO_SETUP_MARGIN = 0.05
-export ECO_HOLD_MARGIN = 0.02
+export ECO_HOLD_MARGIN = 0.05
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

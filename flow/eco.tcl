@@ -2,12 +2,26 @@
 # with, one file for each corner (flow/extract.tcl). The router's own
 # extraction is nominal at both corners, which read the worst setup path of
 # R10 0.43 ns better than sign-off did. Environment: ECO_INPUT (a saved stage),
-# ECO_SPEF (path and stem of the corner files), ECO_OUTPUT.
+# ECO_SPEF (path and stem of the corner files), ECO_OUTPUT, CORNERS.
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# The saved constraints name the slow library for the ports' driving cells.
+# A session of the fast corner alone takes the same cells from its own.
+if {"slow" ni $::env(CORNERS)} {
+  rename set_driving_cell set_driving_cell_as_saved
+  proc set_driving_cell {args} {
+    set at [lsearch -exact $args -library]
+    if {$at >= 0} {
+      set args [lreplace $args $at [expr {$at + 1}]]
+    }
+    set_driving_cell_as_saved {*}$args
+  }
+}
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_SPEF)_slow.spef
-read_spef -corner fast $::env(ECO_SPEF)_fast.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
+}
 
 puts "before repair:"
 report_worst_slack -max -digits 3
@@ -15,14 +29,17 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # REPAIR
-# Fillers come out so that new and resized cells find room.
+# Fillers come out so that new and resized cells find room. A round with the
+# slow corner loaded repairs limits and setup, and hold as both corners read
+# it. With both corners in one session the router read the hold of paths
+# from the scan input pins up to 40 ps better than a session of the fast
+# corner alone (R11), so a round of the fast corner alone repairs hold last.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-# Both corners in one session read fast-corner hold 20 to 35 ps worse than
-# sign-off's session of one corner (R10), so only ends that miss the margin
-# are padded.
+if {"slow" in $::env(CORNERS)} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
 detailed_placement
 check_placement
@@ -30,7 +47,7 @@ check_placement
 # ROUTING
 # Only the nets that the repair changed are routed again.
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -64,3 +64,16 @@ place_macro [lindex $meshes 0] $core_left $core_bottom MX
 place_macro [lindex $meshes 1] $core_left $upper MX
 place_macro [lindex $meshes 2] $east $core_bottom MX
 place_macro [lindex $meshes 3] $east $upper MX
+
+# MOUTH BANDS
+# Each engine's window data leaves its channels through the band just above
+# the macros' tops, towards the filters and the centre. With cells there,
+# global route overflowed along that band above engine 0 and at the top of
+# engine 1's last macro (R10, R11), so the band is kept free of cells for the
+# wires.
+set window_height [expr {[[[lindex $windows 0] getMaster] getWidth] / double($dbu)}]
+set band_bottom [expr {$core_bottom + $window_height}]
+foreach engine {0 1} {
+  set left [lindex $engine_left $engine]
+  create_blockage -region [list $left $band_bottom [expr {$left + $engine_width}] [expr {$band_bottom + $::env(MOUTH_BAND)}]]
+}

@@ -1,0 +1,25 @@
+#!/bin/bash
+# Fails on any gcell edge over capacity in the global router's congestion
+# report of the last incremental route, on a missing report and on lines it
+# cannot read, so that detailed routing starts only with no overflow.
+# Words: the report.
+set -euo pipefail
+report=$1
+
+if [[ ! -f $report ]]; then
+  echo "check_overflow: no report $report"
+  exit 1
+fi
+if [[ ! -s $report ]]; then
+  echo "check_overflow: no gcell edge over capacity in $report"
+  exit 0
+fi
+
+edges=$(grep -c '^violation type: .* congestion$' "$report" || true)
+if [[ $edges -eq 0 ]]; then
+  echo "check_overflow: $report has lines but no congestion entry it can read"
+  exit 1
+fi
+tracks=$(awk -F'congestion:' '/comment: capacity:/ {sum += $2} END {print sum + 0}' "$report")
+echo "check_overflow: $edges gcell edges over capacity by $tracks tracks in $report"
+exit 1
