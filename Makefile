@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PROJECT_DIR=$(PROJECT_DIR) DIE_MK=$(PROJECT_DIR)/$(DIE_MK) \
 	SYNTH_NETLIST_FILES=$(PROJECT_DIR)/$(NETLIST) $(LAYOUT_FLOW_VARS)
 
-.PHONY: all synth die floorplan place cts global-route route eco final routed-timing handoff global-route-trial pictures early ci signoff check-floorplan check-floorplan-fault check-route check-route-fault check-power-sources equivalence clean FORCE
+.PHONY: all synth die floorplan place cts global-route route eco final routed-timing handoff global-route-trial pictures early ci signoff check-floorplan check-floorplan-fault check-route check-route-fault check-overflow-fault check-power-sources equivalence clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -45,7 +45,7 @@ $(BUILD)/floorplan.sha256: FORCE
 	$(call stamp,flow/config.mk flow/die.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/scan_flops.tcl flow/pdn.tcl flow/check_grid.tcl flow/stage_setup.tcl flow/tracks.tcl flow/fastroute.tcl constraints/*.sdc)
 
 $(BUILD)/place.sha256: FORCE
-	$(call stamp,flow/config.mk flow/scan_stitch.tcl flow/export.tcl flow/report_timing.tcl)
+	$(call stamp,flow/config.mk flow/scan_stitch.tcl flow/scan_reorder.tcl flow/scan_order.py flow/export.tcl flow/report_timing.tcl)
 
 $(BUILD)/cts.sha256: FORCE
 	$(call stamp,flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl)
@@ -100,11 +100,14 @@ $(BUILD)/cts.def: $(BUILD)/placed.def $(BUILD)/cts.sha256
 
 # GLOBAL ROUTE
 # Global route with repair of slew, setup and hold on its parasitics, and
-# antenna repair.
+# antenna repair. Detailed routing starts only when the last global route,
+# after the repairs, leaves no gcell edge over capacity, or signoff/pending
+# lists what it leaves.
 global-route: $(BUILD)/global_route.def
 $(BUILD)/global_route.def: $(BUILD)/cts.def $(BUILD)/global_route.sha256
 	$(FLOW) do-grt
 	cp $(FLOW_REPORTS)/congestion.rpt $(BUILD)/global_route.congestion.rpt
+	scripts/check_overflow.sh $(FLOW_REPORTS)/congestion_post_recover_power.rpt
 	$(FLOW) ODB=$(FLOW_RESULTS)/5_1_grt.odb OUT=$(PROJECT_DIR)/$(basename $@) \
 	RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_global_route run
 	$(FLOW) ODB=$(FLOW_RESULTS)/5_1_grt.odb OUT=$(PROJECT_DIR)/$(BUILD)/global_route_timing.txt \
@@ -119,24 +122,28 @@ $(BUILD)/routed.def: $(BUILD)/global_route.def $(BUILD)/route.sha256
 	RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_routed run
 
 # ECO
-# Repair of the last setup, hold and limit violations in two rounds, each on
-# parasitics that the sign-off extractor gives the round before, with
-# incremental routing: limits, setup and hold at both corners, then hold at
-# the fast corner alone.
+# Repair of the last setup, hold and limit violations in three rounds, each
+# on parasitics that the sign-off extractor gives the round before, with
+# incremental routing: limits, setup and hold at both corners, then setup at
+# the slow corner alone, then hold at the fast corner alone.
 PARASITICS := $(BUILD)/parasitics
 EXTRACTOR := openroad
 EXTRACT = $(FLOW) OPENROAD_EXE=$(EXTRACTOR) NUM_CORES=1 RUN_SCRIPT=flow/extract.tcl
+ECO_ROUND = $(FLOW) CORNERS="$(1)" ECO_INPUT=$(2) ECO_SPEF=$(PROJECT_DIR)/$(PARASITICS)/$(3) ECO_OUTPUT=$(4) \
+	RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(4) run
 eco: $(BUILD)/eco.def
 $(BUILD)/eco.def: $(BUILD)/routed.def $(BUILD)/eco.sha256
 	@mkdir -p $(PARASITICS)
 	$(EXTRACT) DEF=$(PROJECT_DIR)/$(BUILD)/routed.def OUT=$(PROJECT_DIR)/$(PARASITICS)/routed RUN_LOG_NAME_STEM=extract_routed run
-	$(FLOW) ECO_INPUT=5_route ECO_SPEF=$(PROJECT_DIR)/$(PARASITICS)/routed ECO_OUTPUT=5_4_eco_1 \
-	RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 run
+	$(call ECO_ROUND,slow fast,5_route,routed,5_4_eco_1)
 	$(FLOW) ODB=$(FLOW_RESULTS)/5_4_eco_1.odb OUT=$(PROJECT_DIR)/$(BUILD)/eco_1 \
 	RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_eco_1 run
 	$(EXTRACT) DEF=$(PROJECT_DIR)/$(BUILD)/eco_1.def OUT=$(PROJECT_DIR)/$(PARASITICS)/eco_1 RUN_LOG_NAME_STEM=extract_eco_1 run
-	$(FLOW) CORNERS=fast ECO_INPUT=5_4_eco_1 ECO_SPEF=$(PROJECT_DIR)/$(PARASITICS)/eco_1 ECO_OUTPUT=5_4_eco \
-	RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(call ECO_ROUND,slow,5_4_eco_1,eco_1,5_4_eco_2)
+	$(FLOW) ODB=$(FLOW_RESULTS)/5_4_eco_2.odb OUT=$(PROJECT_DIR)/$(BUILD)/eco_2 \
+	RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_eco_2 run
+	$(EXTRACT) DEF=$(PROJECT_DIR)/$(BUILD)/eco_2.def OUT=$(PROJECT_DIR)/$(PARASITICS)/eco_2 RUN_LOG_NAME_STEM=extract_eco_2 run
+	$(call ECO_ROUND,fast,5_4_eco_2,eco_2,5_4_eco)
 	$(FLOW) ODB=$(FLOW_RESULTS)/5_4_eco.odb OUT=$(PROJECT_DIR)/$(basename $@) \
 	RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_eco run
 
@@ -230,6 +237,15 @@ check-power-sources: $(DIE_MK)
 	diff $(BUILD)/svc_power.toml signoff/$(DESIGN)_power.toml; \
 	echo "signoff/$(DESIGN)_power.toml does not match the die; run scripts/power_sources.py"; exit 1; fi
 
+# The overflow check must fail on a report with a crowded edge that the
+# pending list does not name.
+check-overflow-fault:
+	mkdir -p $(BUILD)/overflow_fault/signoff
+	grep -v '^global_route_overflow' signoff/pending > $(BUILD)/overflow_fault/signoff/pending || true
+	cp tests/cases/congestion_bad.rpt $(BUILD)/overflow_fault/
+	if cd $(BUILD)/overflow_fault && $(PROJECT_DIR)/scripts/check_overflow.sh congestion_bad.rpt; then \
+	echo "the overflow check passed a report with a crowded edge"; exit 1; fi
+
 check-route-fault:
 	if scripts/check_route.sh tests/cases/route_bad.rpt; then \
 	echo "the routing check passed a report with a violation"; exit 1; fi
@@ -270,6 +286,7 @@ ci:
 	$(MAKE) check-floorplan-fault
 	$(MAKE) check-route
 	$(MAKE) check-route-fault
+	$(MAKE) check-overflow-fault
 	$(MAKE) check-power-sources
 	scripts/check_slack.sh $(BUILD)/placed_timing.txt placed
 	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff/ci_layout

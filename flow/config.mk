@@ -52,9 +52,10 @@ export WINDOW_PAIR_GAP = 8
 export WINDOW_CENTRE_GAP = 900
 export MESH_CHANNEL = 60
 export MACRO_HALO = 4
-# Height in um of the band above each engine's window macros that is kept
-# free of cells (flow/macros.tcl)
+# Heights in um of the band above each engine's window macros and of the top
+# of each window channel, which are kept free of cells (flow/macros.tcl)
 export MOUTH_BAND = 80
+export CHANNEL_MOUTH = 40
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70
@@ -62,8 +63,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # SCAN CHAINS
+# Stitched after global placement for legalisation and repair to see, and
+# ordered again on the legal places.
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_reorder.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

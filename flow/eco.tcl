@@ -30,17 +30,22 @@ report_tns -digits 3
 
 # REPAIR
 # Fillers come out so that new and resized cells find room. A round with the
-# slow corner loaded repairs limits and setup, and hold as both corners read
-# it. With both corners in one session the router read the hold of paths
-# from the scan input pins up to 40 ps better than a session of the fast
-# corner alone (R11), so a round of the fast corner alone repairs hold last.
+# slow corner loaded repairs limits and setup, one with the fast corner hold.
+# With both corners in one session the router read the hold of paths from
+# the scan input pins up to 40 ps better than a session of the fast corner
+# alone (R11), so a round of the fast corner alone repairs hold last. Nets
+# that a round changes are timed on estimates until they are routed, and a
+# reset path repaired to +0.053 ns came back at -0.040 ns once routed (R16),
+# so a round of the slow corner alone repairs setup again before that.
 remove_fillers
 global_route -start_incremental
 if {"slow" in $::env(CORNERS)} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
+if {"fast" in $::env(CORNERS)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
+}
 detailed_placement
 check_placement
 

@@ -70,10 +70,16 @@ place_macro [lindex $meshes 3] $east $upper MX
 # the macros' tops, towards the filters and the centre. With cells there,
 # global route overflowed along that band above engine 0 and at the top of
 # engine 1's last macro (R10, R11), so the band is kept free of cells for the
-# wires.
+# wires. So is the top of each channel, where its wires turn into the band
+# and the last crowded edges sat (R13, R14).
 set window_height [expr {[[[lindex $windows 0] getMaster] getWidth] / double($dbu)}]
 set band_bottom [expr {$core_bottom + $window_height}]
 foreach engine {0 1} {
   set left [lindex $engine_left $engine]
   create_blockage -region [list $left $band_bottom [expr {$left + $engine_width}] [expr {$band_bottom + $::env(MOUTH_BAND)}]]
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set channel_left [expr {$left + $pair * $pair_step + $width}]
+    create_blockage -region [list $channel_left [expr {$band_bottom - $::env(CHANNEL_MOUTH)}] \
+      [expr {$channel_left + $channel}] $band_bottom]
+  }
 }

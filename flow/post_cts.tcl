@@ -103,6 +103,48 @@ for {set step 0} {$step < 4 && abs($lead - $wanted) > 0.05} {incr step} {
   set loads($side) [list [$buffer findITerm A]]
   set lead [lindex $best 1]
 }
+
+# OTHER DOMAINS
+# In shift and capture the tester drives all three clock pins from one
+# waveform, so the paths from pclk and tck registers into the core registers
+# must hold against the difference of their latencies. The pclk and tck trees
+# are shorter than the core's (1.21 and 1.00 ns against 1.54 ns, R13), and
+# the hold repair of the tree stage doubled to 4,611 buffers when the lead put
+# a further delay before the core trees. Each of them therefore gets delays
+# at its root until its registers' mean arrival is within 50 ps of the core
+# registers'.
+proc domain_gap {clock} {
+  estimate_parasitics -placement
+  expr {[mean_clock_arrival clk slow] - [mean_clock_arrival $clock slow]}
+}
+
+foreach clock {pclk tck} {
+  set net [[$block findBTerm $clock] getNet]
+  set domain_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend domain_loads $iterm
+    }
+  }
+  set gap [domain_gap $clock]
+  for {set step 0} {$step < 8 && $gap > 0.05} {incr step} {
+    set best ""
+    foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+      set buffer [insert_delay $net $domain_loads $master ${clock}_clock_delay_$step]
+      set trial [domain_gap $clock]
+      if {$best eq "" || abs($trial) < abs([lindex $best 1])} {
+        set best [list $master $trial]
+      }
+      remove_delay $buffer $net $domain_loads
+    }
+    if {abs([lindex $best 1]) >= abs($gap)} break
+    set buffer [insert_delay $net $domain_loads [lindex $best 0] ${clock}_clock_delay_$step]
+    set domain_loads [list [$buffer findITerm A]]
+    set gap [lindex $best 1]
+  }
+  puts [format "%s registers %.3f ns before the core registers at the slow corner" $clock $gap]
+}
+
 detailed_placement
 set lead [lead]
 puts [format "macro clock lead %.3f ns at the slow corner" $lead]
@@ -125,4 +167,5 @@ set_dont_touch [get_cells $tree]
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
-puts [format "after repair: registers' mean clock arrival %.3f ns, macros %.3f ns" [mean_clock_arrival clk slow] [macro_arrival]]
+puts [format "after repair: registers' mean clock arrival %.3f ns (pclk %.3f, tck %.3f), macros %.3f ns" \
+  [mean_clock_arrival clk slow] [mean_clock_arrival pclk slow] [mean_clock_arrival tck slow] [macro_arrival]]

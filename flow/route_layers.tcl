@@ -1,13 +1,16 @@
 # Capacity kept back on each layer at global route for detailed routing.
-# Metal2 keeps the most, because the cells' pins are reached through it;
-# Metal3 to Metal5 carry no pins and keep little. At 0.3, 0.2 and 0.1 the
-# router left 217 tracks over the reserve on 215 gcell edges (R10), every one
-# with free real tracks, along the band above the window macros and at the
-# top of the outer macros. That band is now kept free of cells
+# Metal2 keeps some, because the cells' pins are reached through it.
+# Metal3 to TopMetal1 carry no pins and keep none. At 0.3, 0.2 and
+# 0.1 the router left 217 tracks over the reserve on 215 gcell edges (R10),
+# every one with free real tracks, along the band above the window macros
+# and at the top of the outer macros. That band is now kept free of cells
 # (flow/macros.tcl). With it and 0.15 on Metal2, 67 tracks were left, all
-# vertical and one track each, in the window channels (R12).
+# vertical and one track each, in the window channels (R12), and with 0.1
+# on Metal2 two (R13). From then on the few edges left moved from run to
+# run with small changes (19 in R14, 14 in R15), and a fresh route of R15's
+# tree ended at 5 with none on Metal3 where it ended at 13 with 0.05.
 set_global_routing_layer_adjustment Metal2 0.1
-set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal3 0.0
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
-set_global_routing_layer_adjustment TopMetal1 0.05
+set_global_routing_layer_adjustment TopMetal1 0.0

@@ -1,19 +1,18 @@
 # SCAN CHAINS
-# Stitched once the cells have their global places. The flops are ordered by
-# clock domain (tck, pclk, then clk), so that only the chains where one domain
-# ends and the next begins need a lockup latch, and each chain then runs in a
-# serpentine through its own part of the die, starting and ending at the west
-# edge beside its pins.
+# Stitched after global placement, so that legalisation and the repairs see
+# the scan nets, and stitched again on the legal places by
+# flow/scan_reorder.tcl. The order comes from flow/scan_order.py. Chains that
+# are already in the database are taken out first.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
+set folder $::env(RESULTS_DIR)
 
 # Root port of a clock net, through clock gates and buffers
 proc clock_root {net} {
-  global clock_roots
-  if {[info exists clock_roots($net)]} {
-    return $clock_roots($net)
+  if {[info exists ::clock_roots($net)]} {
+    return $::clock_roots($net)
   }
   set root ""
   foreach bterm [$net getBTerms] {
@@ -33,78 +32,16 @@ proc clock_root {net} {
       error "clock net [$net getName] is driven by $master, which the stitching does not follow"
     }
   }
-  set clock_roots($net) $root
+  set ::clock_roots($net) $root
   return $root
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# Serpentine order of {inst x y} entries in horizontal lanes, an even number
-# of them, so that the order starts and ends at the west side. Of two to
-# eight lanes the one with the shortest stitching is kept.
-proc lanes_order {entries lanes} {
-  set count [llength $entries]
-  set by_y [lsort -integer -decreasing -index 2 $entries]
-  set ordered {}
-  for {set lane 0} {$lane < $lanes} {incr lane} {
-    set first [expr {$lane * $count / $lanes}]
-    set last [expr {($lane + 1) * $count / $lanes - 1}]
-    set direction [expr {$lane % 2 ? "-decreasing" : "-increasing"}]
-    lappend ordered {*}[lsort -integer $direction -index 1 [lrange $by_y $first $last]]
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
   }
-  return $ordered
-}
-
-proc stitch_length {entries} {
-  set length 0
-  set previous ""
-  foreach entry $entries {
-    if {$previous ne ""} {
-      incr length [expr {abs([lindex $entry 1] - [lindex $previous 1]) + abs([lindex $entry 2] - [lindex $previous 2])}]
-    }
-    set previous $entry
-  }
-  return $length
-}
-
-# Two stitches cross where reversing the flops between them shortens both;
-# one pass over each chain undoes such crossings among near neighbours.
-proc uncross {entries {window 40}} {
-  set count [llength $entries]
-  for {set i 0} {$i < $count - 3} {incr i} {
-    lassign [lindex $entries $i] - ax ay
-    lassign [lindex $entries $i+1] - bx by
-    set ab [expr {abs($bx - $ax) + abs($by - $ay)}]
-    set end [expr {min($count - 2, $i + $window)}]
-    for {set j [expr {$i + 2}]} {$j <= $end} {incr j} {
-      lassign [lindex $entries $j] - cx cy
-      lassign [lindex $entries $j+1] - dx dy
-      if {abs($cx - $ax) + abs($cy - $ay) + abs($dx - $bx) + abs($dy - $by) < $ab + abs($dx - $cx) + abs($dy - $cy)} {
-        set entries [lreplace $entries $i+1 $j {*}[lreverse [lrange $entries $i+1 $j]]]
-        lassign [lindex $entries $i+1] - bx by
-        set ab [expr {abs($bx - $ax) + abs($by - $ay)}]
-      }
-    }
-  }
-  return $entries
-}
-
-proc serpentine {entries} {
-  if {[llength $entries] < 16} {
-    return [lsort -integer -index 1 $entries]
-  }
-  set best ""
-  foreach lanes {2 4 6 8} {
-    set order [lanes_order $entries $lanes]
-    set length [stitch_length $order]
-    if {$best eq "" || $length < [lindex $best 0]} {
-      set best [list $length $order]
-    }
-  }
-  uncross [lindex $best 1]
+  list $x $y
 }
 
 proc place_near {inst x y} {
@@ -112,90 +49,193 @@ proc place_near {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# FLOPS BY DOMAIN
-set domains {tck pclk clk}
-foreach domain $domains {
-  set flops($domain) {}
+proc manhattan {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  expr {abs($x1 - $x0) + abs($y1 - $y0)}
 }
+
+proc is_buffer {inst} {
+  regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
+}
+
+# The next input of a chain behind a net, through the buffers that repair
+# put on it: a scan input, a lockup latch or a scan_out buffer.
+proc next_input {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])
+          || ($pin eq "A" && [string match scan_out_buffer_* [$inst getName]])} {
+        lappend found $iterm
+      } elseif {[is_buffer $inst] && ![string match scan_*_buffer_* [$inst getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "net [$net getName] reaches [llength $found] chain inputs"
+  }
+  return [lindex $found 0]
+}
+
+# OLD CHAINS
+# Each chain in the database is traced for the report, then taken out:
+# its lockup latches and port buffers, and the buffers that drive nothing
+# once the scan inputs are free.
+set old_total 0
+set loose_nets {}
+set doomed {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set inst [$block findInst "scan_in_buffer_$chain"]
+  if {$inst eq "NULL"} continue
+  set wire 0
+  set from [$inst findITerm X]
+  while 1 {
+    set input [next_input [$from getNet]]
+    incr wire [manhattan [pin_point $from] [pin_point $input]]
+    lappend loose_nets [$input getNet]
+    set inst [$input getInst]
+    if {[string match scan_out_buffer_* [$inst getName]]} break
+    set from [$inst findITerm Q]
+  }
+  set old_length($chain) $wire
+  incr old_total $wire
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    [$inst findITerm SCD] disconnect
+  } elseif {[regexp {^scan_(lockup|in_buffer|out_buffer)_} [$inst getName]]} {
+    lappend doomed $inst
+  }
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  [$block findBTerm "scan_out\[$chain\]"] disconnect
+}
+foreach inst $doomed {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend loose_nets [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+# A net left with no load loses the buffer that drives it, and so on back
+# along the chain. A flop's own output net stays.
+while {[llength $loose_nets] > 0} {
+  set loose_nets [lassign $loose_nets net]
+  if {[info exists gone($net)] || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} continue
+  set driver [lindex [$net getITerms] 0]
+  if {$driver ne ""} {
+    if {[$driver getIoType] ne "OUTPUT" || ![is_buffer [$driver getInst]]} continue
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input ne "NULL"} {
+      lappend loose_nets $input
+    }
+    odb::dbInst_destroy [$driver getInst]
+  }
+  set gone($net) 1
+  odb::dbNet_destroy $net
+}
+if {$old_total > 0} {
+  puts [format "scan chains as found: stitching %.0f um" [expr {double($old_total) / $dbu}]]
+}
+
+# PORT BUFFERS
+# The scan pins are buffered beside the west edge.
+set buffer [$db findMaster sg13g2_buf_2]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set in_buffer($chain) [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
+  place_near $in_buffer($chain) [expr {2 * $dbu}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  [$in_buffer($chain) findITerm A] connect [$port getNet]
+  [$in_buffer($chain) findITerm X] connect [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
+
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set out_buffer($chain) [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+  place_near $out_buffer($chain) [expr {2 * $dbu}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $port disconnect
+  set net [odb::dbNet_create $block "scan_out_buffered\[$chain\]"]
+  $port connect $net
+  [$out_buffer($chain) findITerm X] connect $net
+}
+
+# FLOPS
+# Each flop goes to the solver with its clock domain, its Q and SCD pins and
+# the other pins of the net that Q drives, where a stitch can branch off.
+set flop_file $folder/scan_flops.txt
+set order_file $folder/scan_order.txt
+set out [open $flop_file w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  puts $out "end $chain in [pin_point [$in_buffer($chain) findITerm X]]"
+  puts $out "end $chain out [pin_point [$out_buffer($chain) findITerm A]]"
+}
+set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
   set domain [clock_root [[$inst findITerm CLK] getNet]]
-  if {$domain ni $domains} {
-    error "scan flop [$inst getName] is clocked from '$domain'"
-  }
-  lappend flops($domain) [list $inst {*}[centre $inst]]
-}
-set total 0
-foreach domain $domains {
-  incr total [llength $flops($domain)]
-  puts "scan flops on $domain: [llength $flops($domain)]"
-}
-
-# CHAIN CONTENTS
-# Lengths differ by at most one flop. The small domains fill the first chains
-# in domain order. The core clock's flops are cut into horizontal bands, one
-# for each chain that still has room, from the top of the die down.
-set base [expr {$total / $chains}]
-set longer [expr {$total % $chains}]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set room($chain) [expr {$base + ($chain < $longer)}]
-  set parts($chain) {}
-}
-set chain 0
-foreach domain {tck pclk} {
-  set rest [serpentine $flops($domain)]
-  while {[llength $rest] > 0} {
-    set take [expr {min($room($chain), [llength $rest])}]
-    lappend parts($chain) [serpentine [lrange $rest 0 [expr {$take - 1}]]]
-    set rest [lrange $rest $take end]
-    incr room($chain) -$take
-    if {$room($chain) == 0} {
-      incr chain
+  set first [string match *first_stage* [$inst getName]]
+  set pins {}
+  set net [[$inst findITerm Q] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "SCD" && [$iterm getIoType] ne "OUTPUT"} {
+        lappend pins {*}[pin_point $iterm]
+      }
     }
   }
+  puts $out "flop [llength $flops] $domain $first [pin_point [$inst findITerm Q]] [pin_point [$inst findITerm SCD]] $pins"
+  lappend flops $inst
 }
-set rest [lsort -integer -decreasing -index 2 $flops(clk)]
-for {} {$chain < $chains} {incr chain} {
-  set take $room($chain)
-  lappend parts($chain) [serpentine [lrange $rest 0 [expr {$take - 1}]]]
-  set rest [lrange $rest $take end]
+close $out
+puts "scan flops: [llength $flops]"
+
+# The order after global placement only steers legalisation and repair, so
+# it gets no kicks. flow/scan_reorder.tcl asks for them.
+if {![info exists kicks]} {
+  set kicks 0
 }
+exec python3 [file dirname [info script]]/scan_order.py $flop_file $order_file $chains $kicks $::env(NUM_CORES) \
+  >@ stdout 2>@ stderr
 
 # STITCHING
 # SCD of each flop takes the output of the one before it. Where the domain
 # changes, a lockup latch, open while the clock of the flop before it is low,
 # holds the bit for the half cycle in which the next domain's clock may come
-# late. The scan pins are buffered beside the west edge.
-set buffer [$db findMaster sg13g2_buf_2]
+# late.
 set latch [$db findMaster sg13g2_dllrq_1]
 set tie [$db findMaster sg13g2_tiehi]
 set lockups 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set order [concat {*}$parts($chain)]
-
-  # A synchroniser's first stage must not end a chain.
-  set last [expr {[llength $order] - 1}]
-  while {[string match *first_stage* [[lindex $order $last 0] getName]]} {
-    incr last -1
-  }
-  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-
-  set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set inport [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
-  place_near $inport [expr {2 * $dbu}] $pin_y
-  [$inport findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set net [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
-  [$inport findITerm X] connect $net
-
+set stitched_flops 0
+set order_channel [open $order_file]
+set lines [split [string trim [read $order_channel]] \n]
+close $order_channel
+if {[llength $lines] != $chains} {
+  error "$order_file holds [llength $lines] chains, not $chains"
+}
+foreach line $lines {
+  set indices [lassign $line - chain]
+  set net [[$in_buffer($chain) findITerm X] getNet]
+  set from [$in_buffer($chain) findITerm X]
+  set stitches($chain) {}
   set previous ""
-  foreach entry $order {
-    lassign $entry inst x y
+  set latches 0
+  foreach index $indices {
+    set inst [lindex $flops $index]
     set domain [clock_root [[$inst findITerm CLK] getNet]]
     if {$previous ne "" && $domain ne $previous_domain} {
       set lockup [odb::dbInst_create $block $latch "scan_lockup_$chain\_$lockups"]
       set tie_cell [odb::dbInst_create $block $tie "scan_lockup_tie_$chain\_$lockups"]
-      lassign [centre $previous] px py
+      lassign [pin_point [$previous findITerm Q]] px py
+      lassign [pin_point [$inst findITerm SCD]] x y
       place_near $lockup [expr {($px + $x) / 2}] [expr {($py + $y) / 2}]
       place_near $tie_cell [expr {($px + $x) / 2}] [expr {($py + $y) / 2}]
       set high [odb::dbNet_create $block "scan_lockup_high_$chain\_$lockups"]
@@ -203,14 +243,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       [$lockup findITerm RESET_B] connect $high
       [$lockup findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
       [$lockup findITerm D] connect $net
+      lappend stitches($chain) [list $from [$lockup findITerm D]]
       set net [odb::dbNet_create $block "scan_lockup_out_$chain\_$lockups"]
       [$lockup findITerm Q] connect $net
+      set from [$lockup findITerm Q]
       puts "chain $chain: lockup latch from $previous_domain to $domain before [$inst getName]"
       incr lockups
+      incr latches
     }
     set scan_data [$inst findITerm SCD]
     $scan_data disconnect
     $scan_data connect $net
+    lappend stitches($chain) [list $from $scan_data]
+    set from [$inst findITerm Q]
     set net [[$inst findITerm Q] getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
@@ -219,16 +264,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous $inst
     set previous_domain $domain
   }
-
-  set outport [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
-  place_near $outport [expr {2 * $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  [$outport findITerm A] connect $net
-  $port disconnect
-  set out_net [odb::dbNet_create $block "scan_out_buffered\[$chain\]"]
-  $port connect $out_net
-  [$outport findITerm X] connect $out_net
-  puts "chain $chain: [llength $order] flops, ends on [[lindex $order end 0] getName]"
+  if {[string match *first_stage* [$previous getName]]} {
+    error "chain $chain ends on the synchroniser stage [$previous getName]"
+  }
+  [$out_buffer($chain) findITerm A] connect $net
+  lappend stitches($chain) [list $from [$out_buffer($chain) findITerm A]]
+  set length($chain) [llength $indices]
+  set chain_lockups($chain) $latches
+  incr stitched_flops $length($chain)
 }
-puts "scan chains: $chains chains of $base or [expr {$base + 1}] flops, $lockups lockup latches"
+if {$stitched_flops != [llength $flops]} {
+  error "$order_file places $stitched_flops of the [llength $flops] scan flops"
+}
+puts "scan chains: $chains chains, $lockups lockup latches"
