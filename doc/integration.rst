@@ -59,14 +59,14 @@ k    VDD (x, y) um    VSS (x, y) um
 
 The SoC lands its TopMetal2 grid on the twelve squares with TopVia2 arrays and needs no other connection. The taps are the sources of the block's own IR sign-off, so a landing elsewhere on the straps is not covered by it.
 
-The limit is a static drop of 2% per rail at 1.25 times the four-view load, counted from the chip's supply to the cells, and the drops of the chip grid and the block add. Run R10 measured the block's share from its taps at sign-off.
+The limit is a static drop of 2% per rail at 1.25 times the four-view load, counted from the chip's supply to the cells, and the drops of the chip grid and the block add. Sign-off measures the block's drop from its taps at the four-view load itself. Static drop is linear in current, so the block's share at 1.25 times the load is 1.25 times the measured figure, and the chip grid may drop the rest of the 2% up to the taps.
 
-====== ============================= ==================================
-rail   block, from its taps (R10)    left for the chip grid up to them
-====== ============================= ==================================
-VDD    0.766% (9.19 mV)              1.234% (14.8 mV of 1.2 V)
-VSS    0.759% (9.11 mV)              1.241% (14.9 mV)
-====== ============================= ==================================
+====== ============================ ============================== ==================================
+rail   block at the load (R10)      block at 1.25 times the load   left for the chip grid up to them
+====== ============================ ============================== ==================================
+VDD    0.766% (9.19 mV)             0.958% (11.5 mV)               1.042% (12.5 mV of 1.2 V)
+VSS    0.759% (9.11 mV)             0.949% (11.4 mV)               1.051% (12.6 mV)
+====== ============================ ============================== ==================================
 
 Sign-off gave the block 208 mW at the typical corner with the activity of the sustained four-view run (R10), which is 174 mA at 1.2 V, or about 29 mA per VDD tap with equal shares (36 mA at 1.25 times the load).
 

@@ -436,7 +436,7 @@ At RTL freeze (commit 5b106a7) synthesis gave 147,440 cells, and the placed desi
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The limit is a static drop of 2% per rail at 1.25 times the four-view load. Static drop is linear in current, so at the load itself the limit is 2% / 1.25 = 1.6%, or 19.2 mV of 1.2 V. This is the figure in the locked limits, and the sign-off IR check measures it with the twelve tap points as sources. The 2% is this block's share, counted from its tap points. The drop of the chip grid up to the taps is the SoC's.
+The limit is a static drop of 2% per rail at 1.25 times the four-view load. Static drop is linear in current, so at the load itself the limit is 2% / 1.25 = 1.6%, or 19.2 mV of 1.2 V. This is the figure in the locked limits, and the sign-off IR check measures it with the twelve tap points as sources. The 2% counts from the chip's supply to the cells, so the drops of the chip grid up to the taps and of the block from them add. The locked limit lets the block use all of it, and the drop that the block measures leaves the rest to the chip grid, as the integration notes state.
 
 We expect 200 to 300 mW at the typical corner. This is an estimate, and the power of the sustained run's activity on the routed design will replace it. At 1.2 V it is 167 to 250 mA, or 28 to 42 mA for each of the six VDD taps with equal shares of the strip (35 to 52 mA at 1.25 times the load).
 
