@@ -292,17 +292,17 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff/ci_layout
 
 # SIGN-OFF
-# Every stage to GDS and the hand-off views, the whole sign-off run, then the
-# own checks and the checks of the views on the same database, each with its
-# fault case. Every step runs even when an earlier one fails, and the target
-# fails if any of them did. Only the verdict SIGNOFF PASS passes; SIGNOFF
+# Every stage to GDS, the routed timing and the hand-off views, the whole
+# sign-off run, then the own checks and the checks of the views on the same
+# database, each with its fault case. Every step runs even when an earlier
+# one fails, and the target fails if any of them did. Only the verdict SIGNOFF PASS passes; SIGNOFF
 # OPEN, with misses on the pending list, fails here. SIGNOFF_RECORD=--record
 # writes the run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 SIGNOFF_LOG := $(BUILD)/signoff.log
 signoff:
 	@mkdir -p $(BUILD)
-	$(MAKE) final handoff
+	$(MAKE) final routed-timing handoff
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
 	tail -n 1 $(SIGNOFF_LOG) | grep -qx 'SIGNOFF PASS' || status=1; \
