@@ -13,6 +13,8 @@ set_min_delay 0.0 -from [get_clocks pclk] -to [get_clocks clk]
 set_min_delay 0.0 -from [get_clocks clk] -to [get_clocks pclk]
 set_min_delay 0.0 -from [get_clocks tck] -to [get_clocks clk]
 set_min_delay 0.0 -from [get_clocks clk] -to [get_clocks tck]
+set_min_delay 0.0 -from [get_clocks tck] -to [get_clocks pclk]
+set_min_delay 0.0 -from [get_clocks pclk] -to [get_clocks tck]
 
 # TEST MODE
 # With test mode free, the reset pins reach every flop through the

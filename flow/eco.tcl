@@ -41,6 +41,23 @@ remove_fillers
 global_route -start_incremental
 if {"slow" in $::env(CORNERS)} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+  # MACRO INPUT SLEW
+  # Repair left a sg13g2_nor4_2, the largest of its kind, driving a macro's
+  # A_MEN at 0.69 ns against the pin's 0.595 ns at sign-off (R17), where this
+  # session read 0.48 ns. A macro input over three quarters of the macros'
+  # limit in the slow Liberty gets a buffer of its own.
+  set macro_slew_limit 0.5952
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew < 0.75 * $macro_slew_limit} continue
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name macro_input_buffer -net_name macro_input
+      puts [format "buffered the macro input %s at %.3f ns" [get_full_name $pin] $slew]
+    }
+  }
+
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 }
 if {"fast" in $::env(CORNERS)} {
