@@ -1,7 +1,7 @@
 Ruhr-SVC integration notes
 ==========================
 
-Ruhr-SVC is delivered as one flat hard block, ``svc_top``, in IHP SG13G2. It is a 4:1 strip, fixed at RTL freeze from the measured cell area at 5090.40 x 1270.08 um (run R10), with pins on its north and west edges only, because the ISP lies to the east and the display controller to the south. The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. The function, the units and the derived margins are in the Ruhr-SVC specification, and every port and register is in Ruhr-SVC interface. Figures below that come from a layout are those of run R10.
+Ruhr-SVC is delivered as one flat hard block, ``svc_top``, in IHP SG13G2. It is a 4:1 strip, fixed at RTL freeze from the measured cell area at 5090.40 x 1270.08 um (run R10), with pins on its north and west edges only, because the ISP lies to the east and the display controller to the south. The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. The function, the units and the derived margins are in the Ruhr-SVC specification, and every port and register is in Ruhr-SVC interface. Figures below that come from a layout are those of run R10 unless they name R17, the layout of the last whole sign-off.
 
 Outline and placement
 ---------------------
@@ -83,17 +83,17 @@ clock pin   function  ``shift``, ``capture`` notes
 
 The three clocks are asynchronous to each other in function and during MBIST, and the block synchronises every crossing itself. In ``shift`` and ``capture`` the tester drives all three pins from one 25 MHz waveform, so the SoC's test clock selection must route the tester clock to all three. Each clock pin is assumed to be driven by a ``sg13g2_buf_8``.
 
-The block contains its own clock trees. The insertion delay below is the arrival at the block's registers, from sign-off's clock report of R10 in the functional mode (the mean of early and late arrival, ``sg13g2_buf_8`` driver included). The port budgets count from the mean.
+The block contains its own clock trees. The insertion delay below is the mean arrival at the block's registers, from sign-off's clock figures of R17 in the functional mode (the mean of early and late arrival, ``sg13g2_buf_8`` driver included). The port budgets count from the mean. The ``pclk`` and ``tck`` trees are delayed at their roots to within 50 ps of the ``clk`` registers' mean, because in ``shift`` and ``capture`` one waveform drives all three.
 
-======== ========================= ========================= =========================
-clock    slow (1.08 V, 125 C)      typical (1.2 V, 25 C)     fast (1.32 V, -40 C)
-======== ========================= ========================= =========================
-``clk``  1.965 (1.843 to 2.150)    1.241 (1.156 to 1.362)    0.827 (0.765 to 0.908)
-``pclk`` 1.558 (1.512 to 1.612)    0.985 (0.956 to 1.021)    0.656 (0.638 to 0.679)
-``tck``  1.268 (1.250 to 1.277)    0.824 (0.817 to 0.832)    0.565 (0.559 to 0.573)
-======== ========================= ========================= =========================
+======== ===================== ===================== =====================
+clock    slow (1.08 V, 125 C)  typical (1.2 V, 25 C) fast (1.32 V, -40 C)
+======== ===================== ===================== =====================
+``clk``  1.968                 1.248                 0.840
+``pclk`` 1.913                 1.192                 0.784
+``tck``  1.943                 1.245                 0.854
+======== ===================== ===================== =====================
 
-All figures are in ns: the mean over the clock's registers, with the earliest and latest register in brackets. The Liberty views give the same insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin, without the driver.
+All figures are in ns. Sign-off of R17 read a clock skew of 0.317 ns. The Liberty views give the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin, without the driver. The remaining figures of these notes (macro lead, IR drop, power) are those of R10 unless they name R17.
 
 The macros' clock pins are clocked ahead of the registers, so that their input hold is met without delay cells (section Macro timing of the Ruhr-SVC specification). The flow places that branch to lead the registers' mean by ``MACRO_CLOCK_LEAD``, 0.8 ns. On R10 with sign-off's parasitics the 20 macros lead the registers' mean by 0.708 ns at the slow corner, 0.409 ns at typical and 0.242 ns at fast, since the lead is made of buffer delay and shrinks with it. The ``clk`` branch that the SoC sees is therefore shorter to the macros than to the registers, which is why the earliest figure of the Liberty views' ``clk`` tree (1.056 ns at slow) lies below the register range.
 
@@ -176,7 +176,7 @@ Scan
 #. Shift with ``scan_en`` high and capture with it low, at 25 MHz.
 #. Load another instruction, or pulse ``trst_n``, to leave test mode.
 
-The TAP's state, instruction and test-mode registers are not on the chains, so test mode stays set while the chains shift. There are 16 chains with 28,259 scan flops, chains 0 to 2 of 1,767 flops and chains 3 to 15 of 1,766, so a load takes 1,767 shift cycles. Chain 0 starts on ``tck`` flops and passes to ``pclk``, and chain 1 passes from ``pclk`` to ``clk``, each through one lockup latch. The scan chain description gives the flops of every chain in shift order with their clock domain.
+The TAP's state, instruction and test-mode registers are not on the chains, so test mode stays set while the chains shift. There are 16 chains with 28,259 scan flops, chains 0 to 2 of 1,767 flops and chains 3 to 15 of 1,766, so a load takes 1,767 shift cycles. Chain 0 holds ``pclk`` flops only, and chain 1 holds the rest of ``pclk``, the ``tck`` flops and ``clk`` flops, with a lockup latch at each change of domain. Its direction is not yet fixed (pclk first in R17, clk first in R18), and the scan pins' timing views follow the old order, so the scan chain description of the delivered database, not these notes, says which domain each chain starts and ends in. The other chains hold ``clk`` flops, each in a band of the core, ordered by placement. The scan chain description gives the flops of every chain in shift order with their clock domain.
 
 MBIST
 ~~~~~
@@ -232,17 +232,17 @@ The open items of the sign-off configuration stand as follows.
 ========================= ====================================================================================
 item                      state
 ========================= ====================================================================================
-block cycles              129.0 cycles a block in the sustained run against the specified 65, which holds only
-                          at four pixels per cycle
-global-route overflow     217 tracks over the global router's adjusted capacity on 215 edges (R10); detailed
-                          routing ended with no violation
-scan stitching            3.45% of the routed wirelength against 3%, because the domain order makes long hops
-split blocks              130 cycles a block when every block splits, as above
+global-route overflow     14 tracks over the global router's capacity on 14 edges before detailed routing (R17),
+                          from 217 on R10; detailed routing ended with no violation
+split blocks              130 cycles a block when every block splits, within the goal of 130 at two pixels per
+                          cycle; the halves alone would take 66 cycles at four
 fill-to-pixel bound       14 cycles held by measurement (at most 13) at two pixels per cycle, not by proof;
                           missed at four (16 cycles in a trial run)
-placed setup and hold     -0.352 ns and -0.676 ns in the flow's estimate before the clock tree; the routed
-                          layout meets both at sign-off
+placed setup and hold     -0.402 ns and -0.647 ns in the flow's estimate before the clock tree (R16, R17); the
+                          routed layout is judged by sign-off
 ========================= ====================================================================================
+
+The whole sign-off of R17 failed on one macro input's slew and on an unbounded scan crossing from ``tck`` to ``pclk``. Both are fixed in the flow and the constraints after R17, and the block has not been signed off since (README).
 
 Software
 --------

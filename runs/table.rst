@@ -5,8 +5,10 @@ Every run below is at full size, slow corner (1.08 V, 125 C), with 5% OCV on
 cells and nets and 3% setup uncertainty, scan flops swapped in and the RTL's
 clock gates in place. Placed timing is the flow's own estimate with ideal
 clocks, so hold before the clock tree is only indicative. Overflow is counted
-against the capacity left after the global router's layer adjustments. No
-run has reached detailed routing yet, so there is no DRC count.
+against the capacity left after the global router's layer adjustments. Runs
+T1 to R4 stopped at placement or global route; from R5 on every run reached
+detailed routing and GDS, and the DRC column counts the router's checker
+(marked *) or sign-off's DRC deck.
 
 ===== ================ =========== ======== ======== ========== ================= ===== ===========================
 run   stage reached    WNS (ns)    TNS (ns) hold     cells      overflow          DRC   area (um2)
@@ -25,13 +27,24 @@ R7    routed, GDS      -0.430      -        -0.211   147,176    928 / --        
 R8    routed, GDS      -0.238      -        -0.219   --         216 / --          0 *   4,319,491 placed
 R9    routed, GDS      -0.352      -2.363   -0.203   147,460    267 / --          0 *   4,270,997 placed
 R10   routed, GDS      -0.352      -2.363   -0.203   147,440    217 / 215         0     4,284,284 placed
+R11   routed, GDS      not kept    --       +0.012   --         85 / 84           0 *   4,342,523 final
+R12   ECO round 2      not kept    --       --       --         67 / 67           --    4,327,815 final
+R13   routed, GDS      -1.505      -2.573   +0.070   --         2 / 2             0 *   4,337,074 final
+R14   global route     -1.505      -2.573   --       --         19 / 19           --    --
+R15   global route     not kept    --       --       --         14 / 14           --    --
+R16   routed, GDS      -0.402      -2.287   +0.051   147,440    14 / 14           0 *   4,292,709 final
+R17   make signoff     -0.402      -2.287   +0.050   147,440    14 / 14           0     4,292,968 final
+R18   routed, GDS      -0.489      -6.136   +0.056   --         1 / 1             --    4,286,482 final
 ===== ================ =========== ======== ======== ========== ================= ===== ===========================
 
 Areas include the 20 macros (1,126,706 um2). WNS and TNS at global route are
 given in the records, since no repair follows the trial route.
 
 From R5 on, WNS is placed setup and hold is the flow's own routed fast-corner
-figure, which reads about 0.2 ns worse than sign-off's. Sign-off's own
+figure, which up to R10 read about 0.2 ns worse than sign-off's. From R11 on
+the flow times the routed layout on sign-off's parasitics, one mode and
+corner at a time, and its hold figure is sign-off's own (R14 and R15 stopped
+at the flow's overflow check). Sign-off's own
 figures for R7, R9 and R10 are in ``closure.rst``; R10 met setup (+0.000035
 ns) and hold (+0.082 ns) in every mode and corner at sign-off, and passed the
 kit's main DRC deck and LVS. A DRC count marked * is the router's own checker.
@@ -53,9 +66,14 @@ Records:
 - ``own_checks.rst``: the project's own checks and their fault inputs.
 - ``closure.rst``: the first whole sign-off (on R5), R6 to R10 and the
   whole sign-off of R10.
+- ``closure_signoff.rst``: R11 to R18 and the ``make signoff`` run R17: the
+  flow's timing on sign-off's parasitics, the global-route overflow, the
+  hold buffers, the scan order and the signed-off figures.
+- ``handoff.rst``: the hand-off views and their checks.
 - ``signoff_r5_excerpt.txt`` and ``signoff_r10_excerpt.txt``: the check
   lines of the two whole sign-off runs.
-- ``signoff.csv``: the main figures of the whole sign-off of R10, written by
+- ``signoff_r17_excerpt.txt`` and ``signoff_r17_paths.txt``: the check
+  lines and the worst paths of the whole sign-off of R17.
+- ``signoff.csv``: the main figures of the whole sign-off of R17, written by
   ``signoff run signoff/svc.toml --record``; sign-off's record check
-  compares later runs with it. The IR check, run again alone, gave no
-  figure to record.
+  compares later runs with it.

@@ -1,0 +1,272 @@
+Closure to sign-off (R11 onwards)
+=================================
+
+After R10 four things stood between the layout and a signed-off block: the
+flow's routed timing disagreed with sign-off's, global route overflowed
+before detailed routing, the scan stitching was over 3% of the wirelength,
+and the goal of 65 cycles a block assumed P = 4. The locked limits now hold
+the block to 130 cycles at P = 2, which the workload run meets at 129.
+
+Flow and sign-off timing
+------------------------
+
+On R10 the flow read routed setup at +0.922 ns where sign-off found
++0.000035 ns, and fast-corner hold about 0.2 ns worse than sign-off. We timed
+the worst setup path of R10 (``out_pixels[51]`` to ``group_outside[1]``,
+func, slow corner) in the router's timer with one corner loaded and each of
+the candidate parasitics:
+
+=========================================================== ============
+parasitics                                                  setup (ns)
+=========================================================== ============
+the router's own extraction                                 +0.4245
+OpenROAD's extraction with the kit's rules, nominal         +0.5247
+the same, capacitance times 1.12 (sign-off's slow corner)   -0.0051
+sign-off, its own session on the same file                  +0.0000
+the flow's old final report (both corners, one session)     +0.922
+=========================================================== ============
+
+Sign-off extracts once with OpenROAD and the kit's rules and scales the
+capacitance to 1.12 at the slow corner and 0.88 at the fast one; the router's
+extraction has one model for all corners and did not reach its timer at all
+in the old report. The router's timer itself agrees with sign-off once it
+reads sign-off's files: 5 ps in setup and 0.1 ps in hold (+0.0816 against
++0.0817 ns at the fast corner).
+
+The fix is in the flow, not in margins:
+
+- ``flow/extract.tcl`` extracts every routed stage as sign-off does. Its
+  slow and fast SPEF files equal sign-off's but for the date line.
+- The ECO (``flow/eco.tcl``) reads those files by corner. Its first round
+  repairs limits, setup and hold with both corners loaded; its second
+  repairs hold in a session of the fast corner alone, because with both
+  corners loaded the router read the hold of paths from the scan input pins
+  up to 40 ps better than the fast corner alone (R11: +0.052 against
+  +0.012 ns at ``g_shadow[1040]/SCD`` from ``scan_in[12]``).
+- ``make routed-timing`` times every mode at both corners, one session each,
+  on the same files, and writes ``build/svc/final_timing.txt``.
+
+Global-route overflow
+---------------------
+
+R10 left 217 tracks over the router's reserve on 215 gcell edges, every one
+with free real tracks, and detailed routing was started with it. The
+congestion map of R10 (``doc/images/congestion_r10.png``) shows where: along
+the band just above engine 0's window macros (horizontal), at the top of
+engine 1's last macro, in the die margin under the outer window macros, and
+in one channel of engine 0. The report names the wires: window write data
+(``u_queue.data``), window read data (``mem_rdata``), fill-buffer entries and
+repair buffers on long nets between the channels and the filters.
+
+Trials at global route, judged there:
+
+=========================================================== ==============
+change, on R10's tree                                       overflow
+                                                            (tracks)
+=========================================================== ==============
+R10 as routed (reserves 0.3, 0.2, 0.1, 0.1, 0.1)            217
+placement aiming at 0.9 of the routing capacity             237
+reserves 0.2, 0.1, 0.05, 0.05, 0.1                          51
+reserves 0.15, 0.05, 0, 0, 0.05                             37
+=========================================================== ==============
+
+Lower reserves alone left the horizontal edges of the band above engine 0,
+which carry window data to the centre. The band is now kept free of cells
+(``flow/macros.tcl``). A blockage with a density limit was tried first (R11),
+but the detailed placer emptied it in any case, so it is a plain blockage
+now. The reserves follow where the pins are: Metal2, through which every
+cell pin is reached, keeps 0.1, Metal3 0.05, and Metal4, Metal5 and
+TopMetal1, which carry no pins, keep none.
+
+=== ========================================================== ============
+run change                                                      overflow
+=== ========================================================== ============
+R11 band at 50% density (placed empty), reserves 0.2 to 0.05   84
+R12 reserves 0.15, 0.05, 0, 0, 0.05                            67
+R13 band as a blockage, Metal2 0.1                             2
+R14 pclk and tck trees delayed (below), TopMetal1 0            19
+R15 tops of the channels kept free of cells                    14
+R16 R15 with the new scan order, Metal3 0                      14
+=== ========================================================== ============
+
+The edges left from R13 on were single tracks on one layer, at the top of
+engine 1's channels, where their wires turn into the band, and along the
+band's lower edge above engine 0, each with free real tracks. R15 keeps the
+top 40 um of every channel free of cells as well, and Metal3 keeps no
+reserve from R16 on. The count then moved between 2 and 19 with changes
+elsewhere in the flow. On R15's tree a fresh route ended at 13 tracks with
+Metal3 at 0.05 and at 5 with none, and 100 rounds of the router, against
+30, ended at 3 after touching 1 on the way; no trial reached zero. Three
+different fixes (placement aiming below the capacity, reserves set by the
+pin layers, and cell-free room at the channel mouths) took the overflow
+from 217 to 14 tracks, and the rest stays in ``signoff/pending``. The flow
+starts detailed routing with it only because the pending list names it;
+detailed routing ends with no violation in every run. The map of R16
+(``doc/images/congestion_r16.png``, from ``flow/congestion_map.py``) shows
+the cell-free band and channel tops and the 14 edges. The flow now stops before detailed
+routing if the last global route leaves any edge over capacity
+(``scripts/check_overflow.sh``, seen to fail on ``tests/cases/congestion_bad.rpt``).
+
+Hold buffers
+------------
+
+R13 came out at 2.38% of the cell area in hold buffers, against under 2%.
+The tree stage inserted 4,611 of them, against 2,528 on R10, for about the
+same 2,442 failing endpoints, and its hold TNS before repair was -476 ns
+against -56 ns. The endpoints are the shadow copies of the configuration
+(pclk to clk) and the TAP's requests (tck to clk), which must hold in shift
+and capture, where one waveform drives all three clocks. With the band the
+core tree came out 0.30 ns shorter (1.54 against 1.84 ns), the macro lead
+then put a buffer before the core trees, and the pclk and tck trees (1.21
+and 1.00 ns) fell further behind. Delaying the pclk and tck roots by the same
+buffer (R14) left the hold TNS at -393 ns, since a buffer before the small
+trees delays less. R15 delays each of the pclk and tck roots until their
+registers' mean arrival is within 50 ps of the core registers'
+(``flow/post_cts.tcl``). In R15 the tree stage's hold WNS before repair was
+-0.006 ns against -0.491 ns, and R16 ended at 1.33% of the cell area in hold
+buffers (41,992 um2), against 1.84% on R10 and 2.38% on R13.
+
+ECO rounds
+----------
+
+In R16 the ECO's first round, with both corners loaded, repaired a reset
+recovery path at the far east mesh macros (``u_core_reset.second_stage`` to
+``u_mesh_fetch.g_mesh[3].u_mesh.mem_rdata[6]/RESET_B``, about forty
+buffers) to +0.053 ns on estimates of the nets it changed; routed and
+extracted, the path came back at -0.040 ns. The ECO now has three rounds:
+both corners (limits, setup, hold), the slow corner alone (setup), and the
+fast corner alone (hold), each on a fresh extraction of the round before. A
+trial round of the slow corner alone on R16 repaired the path to +0.063 ns.
+
+Scan order
+----------
+
+The chains were ordered once, after global placement, in horizontal lanes
+within each clock domain, and the stitching came to 437,666 um, 3.45% of the
+routed wirelength (R10). They are now stitched after global placement, so
+that legalisation and repair see the scan nets, and ordered again on the
+legal places after detailed placement (``flow/scan_reorder.tcl``,
+``flow/scan_order.py``). The order prices a stitch as the own check measures
+it, from the scan input to the nearest pin of the net that the flop before
+drives. pclk fills chain 0; chain 1 takes the rest of pclk, then tck, then
+nearby core flops, so the two domain changes (and their lockup latches) sit
+where the domains meet; the core flops are cut into bands for the other
+chains. Each chain starts as a loop from its west pins and is improved by
+2-opt and Or-opt over the whole chain with neighbour lists and then by 600
+seeded kicks; the order repeats exactly.
+
+======================================= =============== ===============
+figure                                  R10             R16
+======================================= =============== ===============
+stitching, own check                    3.45%           2.40%
+chain lengths                           1,766 to 1,767  1,766 to 1,767
+lockup latches                          2               2
+======================================= =============== ===============
+
+On a trial build of the same order, equivalence of the routed netlist and
+the scan shift simulation of all 16 chains passed. The pclk-to-tck lockup
+path of chain 1 gets no hold repair in the flow, whose constraints time
+hold only between pclk and clk and between tck and clk; only sign-off's
+shift mode checks it. The chains of the lower bands still run from the west
+pins down to their band, across macro columns.
+
+Flow against sign-off, R17
+--------------------------
+
+R17 is ``make signoff SIGNOFF_RECORD=--record`` on a clean clone of commit
+944a2ff (88 min: the flow with the ECO, the routed timing and the hand-off
+views, then the whole sign-off in about an hour, then the own checks). The
+flow's routed timing and sign-off, worst slack over all four modes:
+
+============ ================= ================= ===========
+corner       flow (ns)         sign-off (ns)     difference
+============ ================= ================= ===========
+slow setup   +0.0394           +0.0413           2 ps
+fast hold    +0.0510           +0.0504           1 ps
+============ ================= ================= ===========
+
+Sign-off's ten worst setup paths at the slow corner and ten worst hold paths
+at the fast corner over all modes are in ``runs/signoff_r17_paths.txt``
+(written by ``scripts/timing_excerpt.py``). Six of the ten setup paths are
+the recovery of the core reset into the far east mesh read registers
+(``u_core_reset.second_stage`` to ``u_mesh_fetch.g_mesh[3]...mem_rdata``,
++0.041 ns): some forty buffers carry the synchronised reset from the centre
+across the strip, so the wire sets the path. The next step there is a
+reset distribution of its own, a short tree of large buffers from the
+synchroniser with a branch to each end, placed before the ECO rather than
+left to repair. The others are logic-deep paths in the footprint logic
+(``t1_fv`` to ``t2_edge``, +0.064 ns, a chain of XOR and AOI stages) and the
+filter-to-blender and group-to-read-enable paths (+0.18 and +0.24 ns). All
+ten hold paths are window write data into the macros (``u_queue.data`` to
+``A_DIN``, +0.050 ns), where the macro clock's lead of 0.8 ns sets the
+margin; the ECO pads them to its 0.05 ns hold margin.
+
+Whole sign-off of R17
+---------------------
+
+Verdict SIGNOFF FAIL: 26 checks passed, 2 failed, 6 had nothing to judge
+(lock, which found nothing to compare from the clean clone, frozen, rebuilt,
+levels, faults, and record, which wrote ``runs/signoff.csv``). Passed: slack (78 items, setup +0.041 ns, hold
++0.050 ns), clocks, sdc, exceptions, corners, parasitics, DRC, LVS, routing,
+antenna, grid, macros, placement, IR (0.775%, 9.30 mV, against 1.6%), power
+(208.8 mW), structure, crossings, equiv, rtl, gatesim, coverage (98.9%
+lines, 97.5% branches), mutants (26 of 30, 17 of 20 in control), bench,
+design, size and goals (129 and 130 cycles a block, die 6,465,215 um2).
+
+============= ================================================================
+check         miss
+============= ================================================================
+electrical    slew at ``g_engine[0].u_engine.g_macro[2].u_sram.u_macro/A_MEN``
+              0.6945 ns against 0.5952 ns, slow corner, all four modes
+constrained   ``tck`` to ``pclk``: no bound on the paths to
+              ``u_apb_regs.pwdata_q[2]/SCD`` (func and mbist)
+============= ================================================================
+
+- The macro enable is driven by a ``sg13g2_nor4_2`` 100 um away. The ECO's
+  repair reported that it could not meet the slew there, and its own
+  session read the pin at 0.48 ns where a plain session of the router and
+  sign-off read 0.69 ns; the cause of that difference was not found. The ECO
+  now gives every macro input that reads over three quarters of the macros'
+  limit a buffer of its own (one pin in R17's layout).
+- The new scan order runs chain 1 from APB registers through the TAP's into
+  the core's, so a ``tck`` element feeds the scan input of a ``pclk`` flop.
+  No function crosses between the two clocks, and the constraints bounded
+  only ``pclk`` and ``tck`` against ``clk``. Both directions now get one APB
+  period, hold is cut in the functional modes as for the other crossings,
+  and the flow times their hold with a zero minimum delay, as for the
+  others.
+
+The own checks on R17, each with its fault case, passed: scan shift through
+all 16 chains and MBIST through the TAP on the final netlist, the
+four-state reset check, utilization 62.0%, skew 0.318 ns, hold buffers
+1.33%, chains of 1,766 and 1,767 flops with stitching 2.40%, bench figures
+(129 cycles, fill to pixel at most 13). So did the checks of the hand-off
+views (``runs/handoff.rst``): abstract, Liberty within 0.05 ns of sign-off at
+all three corners (765, 792 and 824 port checks), constraints, pin order,
+SPEF and TAP table.
+
+Fixes checked on R18
+--------------------
+
+R18 is the flow at commit b3a5114, with the two fixes, followed by
+``signoff run signoff/svc.toml --only slack,electrical,constrained,exceptions,sdc,crossings``.
+The constraint change reran synthesis, so the layout differs from R17
+throughout: global-route overflow 1 track, placed setup -0.489 ns, hold
+buffers 1.28% of the cell area, five macro inputs buffered by the ECO (two
+``A_MEN`` at 0.689 and 0.604 ns and three ``A_BIST_EN``), and the flow's
+routed timing +0.431 ns setup and +0.056 ns hold over all modes.
+
+At sign-off electrical now passes (37 of 37) and slack passes (78 of 78).
+Crossings fails in func, capture and mbist, on ``u_apb_regs.irq`` (pclk) to
+``scan_out[1]`` (timed on clk). The tour of chain 1 is free to run either
+way between its pins, and in R18 it runs clk, tck, pclk from ``scan_in[1]``,
+the reverse of R17's pclk, tck, clk. The port constraints, however, still
+name the clock of each scan pin by the old domain order (``scan_in[0]`` on
+tck, ``scan_out[0]`` and ``scan_in[1]`` on pclk), which is also why R17's
+constrained check found ``scan_in[0]`` (tck) feeding a pclk flop: with the
+new order chain 0 is all pclk. The fix, not yet made, is to fix the
+direction of chain 1 in the order (pclk at ``scan_in[1]``, clk at
+``scan_out[1]``) and to give each scan pin the clock of the flop behind it,
+then to check the bounds between tck and pclk against the paths that
+remain.
+No whole ``make signoff`` has run since R17.
