@@ -15,9 +15,3 @@ set_max_delay -ignore_clock_latency 7.8125 -from [get_clocks tck] -to [get_clock
 
 # Core to TAP: MBIST done and the per-macro results
 set_max_delay -ignore_clock_latency 7.8125 -from [get_clocks clk] -to [get_clocks tck]
-
-# TAP and APB: no function crosses between them, but scan chain 1 passes
-# from the APB registers to the TAP's and on, and a scan input of one domain
-# is fed by a flop or lockup latch of the other. One APB period bounds them.
-set_max_delay -ignore_clock_latency 20.0 -from [get_clocks tck] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 20.0 -from [get_clocks pclk] -to [get_clocks tck]

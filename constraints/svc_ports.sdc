@@ -35,10 +35,11 @@ set_input_delay {*}$outside -min 0.0 $tap_inputs
 set_output_delay {*}$outside -max 20.0 $tap_outputs
 set_output_delay {*}$outside -min 0.0 $tap_outputs
 
-# Scan, the clock of the flop at each pin. The chains take the TAP's flops
-# first and the APB's next, so chain 0 shifts in on tck and out on pclk,
-# chain 1 in on pclk, and every other scan pin is on clk.
-set chain_inputs {tck {scan_in[0]} pclk {scan_in[1]} clk {}}
+# Scan, the clock of the flop at each pin. Chain 0 holds APB flops only, and
+# chain 1 runs from the rest of them through the TAP's into core flops, so
+# both shift in on pclk, chain 0 shifts out on pclk, and every other scan pin
+# is on clk.
+set chain_inputs {tck {} pclk {scan_in[0] scan_in[1]} clk {}}
 set chain_outputs {tck {} pclk {scan_out[0]} clk {}}
 for {set chain 2} {$chain < 16} {incr chain} {
   dict lappend chain_inputs clk "scan_in\[$chain\]"

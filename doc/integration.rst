@@ -176,7 +176,7 @@ Scan
 #. Shift with ``scan_en`` high and capture with it low, at 25 MHz.
 #. Load another instruction, or pulse ``trst_n``, to leave test mode.
 
-The TAP's state, instruction and test-mode registers are not on the chains, so test mode stays set while the chains shift. There are 16 chains with 28,259 scan flops, chains 0 to 2 of 1,767 flops and chains 3 to 15 of 1,766, so a load takes 1,767 shift cycles. Chain 0 holds ``pclk`` flops only, and chain 1 holds the rest of ``pclk``, the ``tck`` flops and ``clk`` flops, with a lockup latch at each change of domain. Its direction is not yet fixed (pclk first in R17, clk first in R18), and the scan pins' timing views follow the old order, so the scan chain description of the delivered database, not these notes, says which domain each chain starts and ends in. The other chains hold ``clk`` flops, each in a band of the core, ordered by placement. The scan chain description gives the flops of every chain in shift order with their clock domain.
+The TAP's state, instruction and test-mode registers are not on the chains, so test mode stays set while the chains shift. There are 16 chains with 28,259 scan flops, chains 0 to 2 of 1,767 flops and chains 3 to 15 of 1,766, so a load takes 1,767 shift cycles. Chain 0 holds ``pclk`` flops only, and chain 1 holds the rest of ``pclk``, the ``tck`` flops and ``clk`` flops, with a lockup latch at each change of domain. So ``scan_in[0]``, ``scan_in[1]`` and ``scan_out[0]`` are on ``pclk`` flops and every other scan pin is on ``clk`` flops, as the constraints and the timing views time them. The other chains hold ``clk`` flops, each in a band of the core, ordered by placement. The scan chain description gives the flops of every chain in shift order with their clock domain.
 
 MBIST
 ~~~~~

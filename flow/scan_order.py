@@ -330,6 +330,13 @@ if __name__ == "__main__":
     chains, kicks, processes = (int(word) for word in sys.argv[3:6])
     cost = Costs(flop_file)
     parts = contents(cost, chains)
+
+    # The scan pins keep the domain of the chain's first and last flops, which
+    # the constraints give their clocks, so the tour may not turn a chain
+    # round.
+    for chain, part in enumerate(parts):
+        cost.domain[cost.flops + 2 * chain] = cost.domain[part[0]]
+        cost.domain[cost.flops + 2 * chain + 1] = cost.domain[part[-1]]
     with Pool(processes) as pool:
         results = sorted(pool.map(solve, [(chain, part, kicks) for chain, part in enumerate(parts)]))
 

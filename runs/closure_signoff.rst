@@ -266,7 +266,26 @@ tck, ``scan_out[0]`` and ``scan_in[1]`` on pclk), which is also why R17's
 constrained check found ``scan_in[0]`` (tck) feeding a pclk flop: with the
 new order chain 0 is all pclk. The fix, not yet made, is to fix the
 direction of chain 1 in the order (pclk at ``scan_in[1]``, clk at
-``scan_out[1]``) and to give each scan pin the clock of the flop behind it,
-then to check the bounds between tck and pclk against the paths that
-remain.
-No whole ``make signoff`` has run since R17.
+``scan_out[1]``) and to give each scan pin the clock of the flop behind it.
+
+That fix is now in: the order keeps each chain's first and last domain at
+its pins (``flow/scan_order.py``), and the port constraints put
+``scan_in[0]``, ``scan_in[1]`` and ``scan_out[0]`` on pclk and every other
+scan pin on clk. The bounds between tck and pclk added after R17 were taken
+out again, since they covered a port path and not a crossing of the design,
+and two of them matched no path on R18 (sign-off's early run of R18's
+placement). The fix was checked by the early sign-off of its own placement
+(R19, below); no routed layout of it has been signed off.
+
+R19: early sign-off of the scan pin fix
+---------------------------------------
+
+R19 is the flow to placement at the fix, with chain 1 now from pclk through
+tck to clk (lockup latches before ``u_tap_reset.first_stage`` and
+``u_mbist_ctrl.result[6]``), and ``make early`` on its placed DEF:
+exceptions (3 of 3), constrained (33 of 33) and sdc (40 of 40) pass. The
+same early run on R18's placement, before the fix, had failed exceptions
+(the two tck and pclk lines matching no path) and constrained (a pclk
+scan input into a clk flop and a tck one into a pclk flop). Placed setup was
+-0.402 ns. R19 was not routed; crossings, slack and the rest of sign-off have
+not been run on this commit.

@@ -35,6 +35,7 @@ R15   global route     not kept    --       --       --         14 / 14         
 R16   routed, GDS      -0.402      -2.287   +0.051   147,440    14 / 14           0 *   4,292,709 final
 R17   make signoff     -0.402      -2.287   +0.050   147,440    14 / 14           0     4,292,968 final
 R18   routed, GDS      -0.489      -6.136   +0.056   --         1 / 1             --    4,286,482 final
+R19   placement        -0.402      -2.287   --       --         not run           --    --
 ===== ================ =========== ======== ======== ========== ================= ===== ===========================
 
 Areas include the 20 macros (1,126,706 um2). WNS and TNS at global route are
@@ -66,7 +67,7 @@ Records:
 - ``own_checks.rst``: the project's own checks and their fault inputs.
 - ``closure.rst``: the first whole sign-off (on R5), R6 to R10 and the
   whole sign-off of R10.
-- ``closure_signoff.rst``: R11 to R18 and the ``make signoff`` run R17: the
+- ``closure_signoff.rst``: R11 to R19 and the ``make signoff`` run R17: the
   flow's timing on sign-off's parasitics, the global-route overflow, the
   hold buffers, the scan order and the signed-off figures.
 - ``handoff.rst``: the hand-off views and their checks.

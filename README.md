@@ -7,9 +7,9 @@ Ruhr-SVC is the surround-view compositor of an automotive vision SoC. It warps f
 The design is **not signed off**. `make signoff` from a clean checkout of commit 944a2ff (run R17) built every stage, the hand-off views and the whole sign-off, whose verdict was SIGNOFF FAIL: 26 checks passed, including setup and hold in all four modes at all three corners, DRC, LVS, IR, coverage, mutants and all goals, and two failed. The own checks, the checks of the hand-off views and all their fault cases passed. The two failures and their fixes:
 
 - electrical: one macro input, `g_engine[0].u_engine.g_macro[2].u_sram.u_macro/A_MEN`, at 0.695 ns against its 0.595 ns slew limit at the slow corner, driven by a `sg13g2_nor4_2` that repair could not size up. The ECO now buffers such macro inputs.
-- constrained: a path from `tck` to `pclk` had no bound, into the scan input of `u_apb_regs.pwdata_q[2]`. The constraints now bound `tck` and `pclk` against each other by one APB period, but the cause lies in the scan ports' clocks (below).
+- constrained: a path from `tck` to `pclk` had no bound, into the scan input of `u_apb_regs.pwdata_q[2]`: the constraints still put `scan_in[0]` on `tck`, by the old chain order, where the new order starts chain 0 on `pclk` flops (below).
 
-Both fixes came after R17. Run R18 (the flow at commit b3a5114, then `signoff run --only slack,electrical,constrained,exceptions,sdc,crossings`) passed electrical (37 of 37) and slack (78 of 78, flow +0.431 ns setup and +0.056 ns hold), and the routed netlist is equivalent to the RTL. It failed crossings: the tour of scan chain 1 may run either way between its pins, and in R18 it ended on a `pclk` flop at `scan_out[1]`, which the port constraints time on `clk`, since they still name each scan pin's clock by the old domain order. The fix (a fixed direction for chain 1 and scan pin clocks that follow the chain) is not made yet, no whole `make signoff` has run since R17, and no run has given SIGNOFF PASS. The release run (`signoff run --release`) was not made, and no release is tagged.
+Both fixes came after R17. Run R18 (the flow at commit b3a5114, then `signoff run --only slack,electrical,constrained,exceptions,sdc,crossings`) passed electrical (37 of 37) and slack (78 of 78, flow +0.431 ns setup and +0.056 ns hold), and the routed netlist is equivalent to the RTL. It failed crossings: the tour of scan chain 1 may run either way between its pins, and in R18 it ended on a `pclk` flop at `scan_out[1]`, which the port constraints time on `clk`, since they still name each scan pin's clock by the old domain order. The fix is now in (each chain keeps its first and last domain at its pins, and the constraints give `scan_in[0]`, `scan_in[1]` and `scan_out[0]` the clock `pclk` and every other scan pin `clk`), and the bounds between `tck` and `pclk` added after R17 are taken out again. Only the early sign-off of its placement (R19) has checked it; no whole `make signoff` has run since R17, and no run has given SIGNOFF PASS. The release run (`signoff run --release`) was not made, and no release is tagged.
 
 ## RTL freeze
 
@@ -31,7 +31,7 @@ All figures are from R17, `make signoff` on a clean checkout of commit 944a2ff, 
 | setup, four modes, three corners | WNS >= 0 at 128 MHz | +0.041 ns (func and mbist, slow corner); the flow's own routed timing read +0.039 ns | pass |
 | hold, four modes, three corners | WNS >= 0 | +0.050 ns (fast corner); the flow read +0.051 ns | pass |
 | slew, capacitance, fanout | within limits | one macro input over its slew limit (0.695 against 0.595 ns) | fail, fixed after R17 |
-| crossings bounded and listed | every crossing | `scan_in[0]` on `tck` into a `pclk` flop unbounded (R17); `pclk` flop into `scan_out[1]` on `clk` unlisted (R18) | fail, open |
+| crossings bounded and listed | every crossing | `scan_in[0]` on `tck` into a `pclk` flop unbounded (R17); `pclk` flop into `scan_out[1]` on `clk` unlisted (R18) | fail; fixed, checked by the early run only (R19) |
 | DRC (kit's main deck), LVS, antenna, routing | clean | clean; extra deck rules left out | pass |
 | static IR drop at the workload's power | <= 1.6% | 0.775% (9.30 mV) | pass |
 | power, workload | | 208.8 mW | |
@@ -55,7 +55,7 @@ All figures are from R17, `make signoff` on a clean checkout of commit 944a2ff, 
 
 Closed: the specification, interface and review table; the RTL at size, frozen; the testbench with its reference model; constraints for `func`, `shift`, `capture` and `mbist`; floorplan, grid, placement, scan order, clock trees, routing, a three-round ECO on sign-off's parasitics, and GDS; the hand-off views and their checks; the project's own checks, each seen to fail on a bad input.
 
-Open (`signoff/pending`): global-route overflow (14 tracks on R17, 1 on R18, from 217 on R10; detailed routing is clean), placed setup at -0.489 ns (R18), the split-block cost at P = 4 and the fill-to-pixel bound at P = 4. Open besides: the scan pins' clocks against the new chain order (above), a whole `make signoff` with SIGNOFF PASS, and the release run.
+Open (`signoff/pending`): global-route overflow (14 tracks on R17, 1 on R18, from 217 on R10; detailed routing is clean), placed setup at -0.489 ns (R18), the split-block cost at P = 4 and the fill-to-pixel bound at P = 4. Open besides: a whole `make signoff` with SIGNOFF PASS after the fixes, and the release run.
 
 ## Hand-off
 
