@@ -12,6 +12,7 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 FLOW_REPORTS := $(BUILD)/reports/ihp-sg13g2/$(DESIGN)/base
+FLOW_LOGS := $(BUILD)/logs/ihp-sg13g2/$(DESIGN)/base
 DIE_MK := $(BUILD)/die.mk
 FINAL_ODB := $(PROJECT_DIR)/$(FLOW_RESULTS)/6_final.odb
 MODES := func shift capture mbist
@@ -105,9 +106,9 @@ $(BUILD)/cts.def: $(BUILD)/placed.def $(BUILD)/cts.sha256
 # lists what it leaves.
 global-route: $(BUILD)/global_route.def
 $(BUILD)/global_route.def: $(BUILD)/cts.def $(BUILD)/global_route.sha256
+	rm -f $(FLOW_REPORTS)/congestion*.rpt
 	$(FLOW) do-grt
-	cp $(FLOW_REPORTS)/congestion.rpt $(BUILD)/global_route.congestion.rpt
-	scripts/check_overflow.sh $(FLOW_REPORTS)/congestion_post_recover_power.rpt
+	scripts/check_overflow.sh $(PROJECT_DIR)/$(FLOW_REPORTS)/congestion_post_recover_power.rpt $(FLOW_LOGS)/5_1_grt.log
 	$(FLOW) ODB=$(FLOW_RESULTS)/5_1_grt.odb OUT=$(PROJECT_DIR)/$(basename $@) \
 	RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_global_route run
 	$(FLOW) ODB=$(FLOW_RESULTS)/5_1_grt.odb OUT=$(PROJECT_DIR)/$(BUILD)/global_route_timing.txt \
@@ -238,13 +239,16 @@ check-power-sources: $(DIE_MK)
 	echo "signoff/$(DESIGN)_power.toml does not match the die; run scripts/power_sources.py"; exit 1; fi
 
 # The overflow check must fail on a report with a crowded edge that the
-# pending list does not name.
+# pending list does not name, and on a missing report when the log does not
+# show the route that was to write it.
 check-overflow-fault:
-	mkdir -p $(BUILD)/overflow_fault/signoff
+	rm -rf $(BUILD)/overflow_fault && mkdir -p $(BUILD)/overflow_fault/signoff
 	grep -v '^global_route_overflow' signoff/pending > $(BUILD)/overflow_fault/signoff/pending || true
-	cp tests/cases/congestion_bad.rpt $(BUILD)/overflow_fault/
-	if cd $(BUILD)/overflow_fault && $(PROJECT_DIR)/scripts/check_overflow.sh congestion_bad.rpt; then \
+	cp tests/cases/congestion_bad.rpt tests/cases/global_route_bad.log $(BUILD)/overflow_fault/
+	if cd $(BUILD)/overflow_fault && $(PROJECT_DIR)/scripts/check_overflow.sh congestion_bad.rpt global_route_bad.log; then \
 	echo "the overflow check passed a report with a crowded edge"; exit 1; fi
+	if cd $(BUILD)/overflow_fault && $(PROJECT_DIR)/scripts/check_overflow.sh missing.rpt global_route_bad.log; then \
+	echo "the overflow check passed a missing report that the log does not account for"; exit 1; fi
 
 check-route-fault:
 	if scripts/check_route.sh tests/cases/route_bad.rpt; then \

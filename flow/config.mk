@@ -52,6 +52,10 @@ export WINDOW_PAIR_GAP = 8
 export WINDOW_CENTRE_GAP = 900
 export MESH_CHANNEL = 60
 export MACRO_HALO = 4
+# Size in um of the global router's gcells (15 Metal2 pitches, from the
+# die's origin, as its congestion reports show); the window macros' pin
+# edges are placed on this grid (flow/macros.tcl).
+export GRT_GCELL = 7.2
 # Heights in um of the band above each engine's window macros and of the top
 # of each window channel, which are kept free of cells (flow/macros.tcl)
 export MOUTH_BAND = 80

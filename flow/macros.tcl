@@ -42,12 +42,25 @@ set centre [expr {($core_left + $core_right) / 2.0}]
 set half_gap [expr {$::env(WINDOW_CENTRE_GAP) / 2.0}]
 set engine_left [list [expr {$centre - $half_gap - $engine_width}] [expr {$centre + $half_gap}]]
 
+#
+# The pin edges, which face the channel, stand on the global router's gcell
+# grid (GRT_GCELL from the die's origin). Off the grid, the gcell column at a
+# pin edge kept one or two tracks beside the macro, and the last overflowing
+# edges of R16 to R18 sat in those columns at the macros' tops. The west
+# macro's east edge may stand up to one site past a gridline (its width is
+# not a whole number of sites); the east macro's west edge lies on one. The
+# channel is then the nearest width to WINDOW_CHANNEL that allows both.
+set gcell $::env(GRT_GCELL)
 foreach engine {0 1} {
   for {set pair 0} {$pair < 4} {incr pair} {
     set x [expr {[lindex $engine_left $engine] + $pair * $pair_step}]
     set first [expr {8 * $engine + 2 * $pair}]
-    place_macro [lindex $windows $first] $x $core_bottom R90
-    place_macro [lindex $windows [expr {$first + 1}]] [expr {$x + $width + $channel}] $core_bottom MXR90
+    set east_x [expr {round(($x + $width + $channel) / $gcell) * $gcell}]
+    set west_edge [expr {round(($east_x - $channel) / $gcell) * $gcell}]
+    set west_x [expr {$west_edge - floor($width / 0.48) * 0.48}]
+    place_macro [lindex $windows $first] $west_x $core_bottom R90
+    place_macro [lindex $windows [expr {$first + 1}]] $east_x $core_bottom MXR90
+    lappend channels($engine) [list [expr {$west_x + $width}] $east_x]
   }
 }
 
@@ -75,11 +88,12 @@ place_macro [lindex $meshes 3] $east $upper MX
 set window_height [expr {[[[lindex $windows 0] getMaster] getWidth] / double($dbu)}]
 set band_bottom [expr {$core_bottom + $window_height}]
 foreach engine {0 1} {
-  set left [lindex $engine_left $engine]
-  create_blockage -region [list $left $band_bottom [expr {$left + $engine_width}] [expr {$band_bottom + $::env(MOUTH_BAND)}]]
-  for {set pair 0} {$pair < 4} {incr pair} {
-    set channel_left [expr {$left + $pair * $pair_step + $width}]
+  set left [expr {[lindex $channels($engine) 0 0] - $width}]
+  set right [expr {[lindex $channels($engine) end 1] + $width}]
+  create_blockage -region [list $left $band_bottom $right [expr {$band_bottom + $::env(MOUTH_BAND)}]]
+  foreach channel_edges $channels($engine) {
+    lassign $channel_edges channel_left channel_right
     create_blockage -region [list $channel_left [expr {$band_bottom - $::env(CHANNEL_MOUTH)}] \
-      [expr {$channel_left + $channel}] $band_bottom]
+      $channel_right $band_bottom]
   }
 }

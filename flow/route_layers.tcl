@@ -9,6 +9,10 @@
 # on Metal2 two (R13). From then on the few edges left moved from run to
 # run with small changes (19 in R14, 14 in R15), and a fresh route of R15's
 # tree ended at 5 with none on Metal3 where it ended at 13 with 0.05.
+# Those edges sat in the gcell columns at the window macros' pin edges,
+# which kept one or two tracks beside the macro, and at the macros' tops
+# (1 on R18, 41 on R20). With the pin edges on the gcell grid
+# (flow/macros.tcl) no edge was left over capacity (R21).
 set_global_routing_layer_adjustment Metal2 0.1
 set_global_routing_layer_adjustment Metal3 0.0
 set_global_routing_layer_adjustment Metal4 0.0
