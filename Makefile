@@ -309,7 +309,7 @@ signoff:
 	$(MAKE) final routed-timing handoff
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
-	tail -n 1 $(SIGNOFF_LOG) | grep -qx 'SIGNOFF PASS' || status=1; \
+	tail -n 1 $(SIGNOFF_LOG) | grep -Eq '^SIGNOFF PASS( |$$)' || status=1; \
 	$(MAKE) -k own-checks handoff-checks own-checks-faults handoff-checks-faults || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: sign-off and own checks PASS"; \
 	else echo "make signoff: FAIL (see the sign-off verdict and the own checks above)"; fi; \
