@@ -103,7 +103,7 @@ A second reading of the plan against the requirements, without runs, gave six mo
    * - 1
      - A camera rotated by 20 degrees at unit scale, which the calibration guarantee allows, splits every block into halves. The halves take 66 cycles even with unlimited read bandwidth, and their footprints up to 96 beats a block, so four such views run at about 41 frames/s instead of 60.
      - Open. This is a known limit of the architecture, stated in the specification, section Pipeline and cycle counts, with the geometry for which 65 cycles hold. Keeping such blocks whole would need taller and narrower windows.
-     - ``rotated``: four views at 20 degrees, every block split, with the cycles per block reported (``FIGURE rotated_block_cycles``). At P = 2 the goal is 130 cycles, and the whole sign-off of R17 (``make signoff`` at commit 944a2ff) measured 130 there; at P = 4 the halves alone take 66, over the 65 of a whole block.
+     - ``rotated``: four views at 20 degrees, every block split, with the cycles per block reported (``FIGURE rotated_block_cycles``). At P = 2 the goal is 130 cycles, and the whole sign-off of R22 (``make signoff`` on a clean clone of commit 86a5d0b, SIGNOFF PASS) measured 130 there, as did R17's; at P = 4 the halves alone take 66, over the 65 of a whole block.
    * - 2
      - Busy and done cross in separate synchronisers. Busy can be seen low a cycle or more before done arrives, so a good frame is reported as aborted and START opens too early.
      - Fixed in the specification. The core keeps busy high until the acknowledge of done has returned, so only a core reset makes busy fall first.
@@ -123,4 +123,4 @@ A second reading of the plan against the requirements, without runs, gave six mo
    * - 6
      - BIST enable held at 1 by case analysis in ``mbist`` mode removes its 128 MHz paths from timing, so a slow path to a distant A_BIST_EN signs off clean.
      - Fixed in the specification. The ``mbist`` mode holds only test mode and ``scan_en``, so the changes of BIST enable are timed at 7.8125 ns.
-     - Sign-off timing in ``mbist``, whose constraints hold only test mode and ``scan_en``: the whole sign-off of R10 timed the BIST enable paths at 7.8125 ns and met setup and hold there, as did the whole sign-off of R17 (``runs/closure_signoff.rst``).
+     - Sign-off timing in ``mbist``, whose constraints hold only test mode and ``scan_en``: the whole sign-off of R10 timed the BIST enable paths at 7.8125 ns and met setup and hold there, as did the whole sign-offs of R17 and of R22, the signed-off layout (``mbist`` at all three corners, setup +0.073 ns and hold at least +0.053 ns; ``runs/closure_signoff.rst``).

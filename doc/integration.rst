@@ -1,7 +1,7 @@
 Ruhr-SVC integration notes
 ==========================
 
-Ruhr-SVC is delivered as one flat hard block, ``svc_top``, in IHP SG13G2. It is a 4:1 strip, fixed at RTL freeze from the measured cell area at 5090.40 x 1270.08 um (run R10), with pins on its north and west edges only, because the ISP lies to the east and the display controller to the south. The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. The function, the units and the derived margins are in the Ruhr-SVC specification, and every port and register is in Ruhr-SVC interface. Figures below that come from a layout are those of run R10 unless they name R17, the layout of the last whole sign-off.
+Ruhr-SVC is delivered as one flat hard block, ``svc_top``, in IHP SG13G2. It is a 4:1 strip, fixed at RTL freeze from the measured cell area at 5090.40 x 1270.08 um (run R10), with pins on its north and west edges only, because the ISP lies to the east and the display controller to the south. The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. The function, the units and the derived margins are in the Ruhr-SVC specification, and every port and register is in Ruhr-SVC interface. Figures below that come from a layout are those of run R22, the signed-off layout, unless they name another run.
 
 Outline and placement
 ---------------------
@@ -62,13 +62,13 @@ The SoC lands its TopMetal2 grid on the twelve squares with TopVia2 arrays and n
 The limit is a static drop of 2% per rail at 1.25 times the four-view load, counted from the chip's supply to the cells, and the drops of the chip grid and the block add. Sign-off measures the block's drop from its taps at the four-view load itself. Static drop is linear in current, so the block's share at 1.25 times the load is 1.25 times the measured figure, and the chip grid may drop the rest of the 2% up to the taps.
 
 ====== ============================ ============================== ==================================
-rail   block at the load (R10)      block at 1.25 times the load   left for the chip grid up to them
+rail   block at the load (R22)      block at 1.25 times the load   left for the chip grid up to them
 ====== ============================ ============================== ==================================
-VDD    0.766% (9.19 mV)             0.958% (11.5 mV)               1.042% (12.5 mV of 1.2 V)
-VSS    0.759% (9.11 mV)             0.949% (11.4 mV)               1.051% (12.6 mV)
+VDD    0.754% (9.05 mV)             0.943% (11.3 mV)               1.057% (12.7 mV of 1.2 V)
+VSS    0.725% (8.70 mV)             0.907% (10.9 mV)               1.093% (13.1 mV)
 ====== ============================ ============================== ==================================
 
-Sign-off gave the block 208 mW at the typical corner with the activity of the sustained four-view run (R10), which is 174 mA at 1.2 V, or about 29 mA per VDD tap with equal shares (36 mA at 1.25 times the load).
+Sign-off gave the block 208.7 mW at the typical corner with the activity of the sustained four-view run (R22), which is 174 mA at 1.2 V, or about 29 mA per VDD tap with equal shares (36 mA at 1.25 times the load).
 
 Clocks
 ------
@@ -83,19 +83,19 @@ clock pin   function  ``shift``, ``capture`` notes
 
 The three clocks are asynchronous to each other in function and during MBIST, and the block synchronises every crossing itself. In ``shift`` and ``capture`` the tester drives all three pins from one 25 MHz waveform, so the SoC's test clock selection must route the tester clock to all three. Each clock pin is assumed to be driven by a ``sg13g2_buf_8``.
 
-The block contains its own clock trees. The insertion delay below is the mean arrival at the block's registers, from sign-off's clock figures of R17 in the functional mode (the mean of early and late arrival, ``sg13g2_buf_8`` driver included). The port budgets count from the mean. The ``pclk`` and ``tck`` trees are delayed at their roots to within 50 ps of the ``clk`` registers' mean, because in ``shift`` and ``capture`` one waveform drives all three.
+The block contains its own clock trees. The insertion delay below is the mean arrival at the block's registers, from sign-off's clock figures of R22 in the functional mode (the mean of early and late arrival, ``sg13g2_buf_8`` driver included). The port budgets count from the mean. Because in ``shift`` and ``capture`` one waveform drives all three, the flow delays the ``pclk`` and ``tck`` roots after the clock tree is built to within 50 ps of the ``clk`` registers' mean as the flow then estimates it. After routing and the ECO, sign-off of R22 read ``pclk`` 14 ps after ``clk`` and ``tck`` 188 ps before it at the slow corner, and met hold in ``shift`` and ``capture`` with that (+0.053 ns at worst).
 
 ======== ===================== ===================== =====================
 clock    slow (1.08 V, 125 C)  typical (1.2 V, 25 C) fast (1.32 V, -40 C)
 ======== ===================== ===================== =====================
-``clk``  1.968                 1.248                 0.840
-``pclk`` 1.913                 1.192                 0.784
-``tck``  1.943                 1.245                 0.854
+``clk``  1.967                 1.255                 0.852
+``pclk`` 1.981                 1.231                 0.808
+``tck``  1.779                 1.130                 0.766
 ======== ===================== ===================== =====================
 
-All figures are in ns. Sign-off of R17 read a clock skew of 0.317 ns. The Liberty views give the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin, without the driver. The remaining figures of these notes (macro lead, IR drop, power) are those of R10 unless they name R17.
+All figures are in ns. Sign-off of R22 read a clock skew of 0.261 ns and a port skew of 0.079 ns. The Liberty views give the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin, without the driver.
 
-The macros' clock pins are clocked ahead of the registers, so that their input hold is met without delay cells (section Macro timing of the Ruhr-SVC specification). The flow places that branch to lead the registers' mean by ``MACRO_CLOCK_LEAD``, 0.8 ns. On R10 with sign-off's parasitics the 20 macros lead the registers' mean by 0.708 ns at the slow corner, 0.409 ns at typical and 0.242 ns at fast, since the lead is made of buffer delay and shrinks with it. The ``clk`` branch that the SoC sees is therefore shorter to the macros than to the registers, which is why the earliest figure of the Liberty views' ``clk`` tree (1.056 ns at slow) lies below the register range.
+The macros' clock pins are clocked ahead of the registers, so that their input hold is met without delay cells (section Macro timing of the Ruhr-SVC specification). The flow places that branch to lead the registers' mean by ``MACRO_CLOCK_LEAD``, 0.8 ns. On R22 with sign-off's parasitics the 20 macros lead the registers' mean by 0.738 ns at the slow corner (own skew check: macro clock pins at 1.062 to 1.398 ns, registers' mean 1.967 ns). The lead is made of buffer delay and shrinks with it at the faster corners; it was measured there only on R10 (0.409 ns at typical and 0.242 ns at fast, against 0.708 ns at slow). The ``clk`` branch that the SoC sees is therefore shorter to the macros than to the registers, which is why the earliest figure of the slow Liberty view's ``clk`` tree (0.949 ns at the smallest input transition) lies below the register range.
 
 Resets
 ------
@@ -227,22 +227,20 @@ Known limits of this build
 - The build has two output pixels per cycle (``PIXELS_PER_CYCLE`` = 2), chosen by cell count. Four pixels per cycle would need 169,116 cells at synthesis, far above the planned 105,000 and above the size of about 150,000 cells at which the whole sign-off runs. A whole block takes 129 cycles, so the block composes four 1920x1080 views at about 30 frames/s, or two at 60.
 - A camera rotated by 20 degrees at unit scale splits every block into halves, which took 130 cycles a block in the rotated run, about 30 frames/s for four such views. This is a limit of the architecture (two-block windows of 64 x 16 pixels).
 
-The open items of the sign-off configuration stand as follows.
+The rows still open in ``signoff/pending`` stand as follows. They are the project's own: none is a check of sign-off, whose whole run passed on R22.
 
 ========================= ====================================================================================
 item                      state
 ========================= ====================================================================================
-global-route overflow     14 tracks over the global router's capacity on 14 edges before detailed routing (R17),
-                          from 217 on R10; detailed routing ended with no violation
 split blocks              130 cycles a block when every block splits, within the goal of 130 at two pixels per
                           cycle; the halves alone would take 66 cycles at four
 fill-to-pixel bound       14 cycles held by measurement (at most 13) at two pixels per cycle, not by proof;
                           missed at four (16 cycles in a trial run)
-placed setup and hold     -0.402 ns and -0.647 ns in the flow's estimate before the clock tree (R16, R17); the
-                          routed layout is judged by sign-off
+placed hold               -0.561 ns in the flow's estimate before the clock tree, with ideal clocks (R22); hold
+                          is repaired once the trees are built, and the routed layout is judged by sign-off
 ========================= ====================================================================================
 
-The whole sign-off of R17 failed on one macro input's slew and on an unbounded scan crossing from ``tck`` to ``pclk``. Both are fixed in the flow and the constraints after R17, and the block has not been signed off since (README).
+The whole sign-off of R22 (``make signoff`` on a clean clone of commit 86a5d0b) gave SIGNOFF PASS in all four modes at all three corners, and every own check and view check passed; the release run and the release commit are named in the README.
 
 Software
 --------

@@ -487,7 +487,7 @@ Summary
 target                           limit                  derived or estimated           shown by
 ================================ ====================== ============================== ==================================
 starting utilization             62%                    62% by construction            floorplan check
-cycles per block                 130 at P = 2           129 (130 split, R17)           sustained four-view run
+cycles per block                 130 at P = 2           129 (130 split, R22)           sustained four-view run
 MBIST                            20,000 cycles          about 5,200                    MBIST run
 static IR drop                   1.6% at the load       left for the run               first full layout pass
 hold buffers                     2% of cell area        about 0 on macro inputs with   first full layout pass

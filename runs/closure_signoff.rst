@@ -99,9 +99,10 @@ Metal3 at 0.05 and at 5 with none, and 100 rounds of the router, against
 30, ended at 3 after touching 1 on the way; no trial reached zero. Three
 different fixes (placement aiming below the capacity, reserves set by the
 pin layers, and cell-free room at the channel mouths) took the overflow
-from 217 to 14 tracks, and the rest stays in ``signoff/pending``. The flow
-starts detailed routing with it only because the pending list names it;
-detailed routing ends with no violation in every run. The map of R16
+from 217 to 14 tracks, and up to R20 the rest stood in ``signoff/pending``;
+the flow started detailed routing with it only because the pending list
+named it, and detailed routing ended with no violation in every run. The
+fourth fix, which reached zero, is below (R20 to R22). The map of R16
 (``doc/images/congestion_r16.png``, from ``flow/congestion_map.py``) shows
 the cell-free band and channel tops and the 14 edges. The flow now stops before detailed
 routing if the last global route leaves any edge over capacity
@@ -289,3 +290,131 @@ same early run on R18's placement, before the fix, had failed exceptions
 scan input into a clk flop and a tck one into a pclk flop). Placed setup was
 -0.402 ns. R19 was not routed; crossings, slack and the rest of sign-off have
 not been run on this commit.
+
+R20: the scan pin fix, routed and signed off
+--------------------------------------------
+
+R20 is ``make signoff SIGNOFF_RECORD=--record`` on a clean clone of commit
+c8985ed (the scan pin fix of R19), 73 min until it stopped. The flow's
+routed timing read +0.046 ns setup and +0.050 ns hold over all modes, and
+the own checks and view checks passed with their fault cases (skew 0.315
+ns, hold buffers 1.32%, stitching 2.40%). Its whole sign-off passed the 18
+checks that had ended (among them crossings, 17 of 17, which R18 had
+failed, electrical, 37 of 37, and slack, 78 of 78) when the kernel stopped
+its main process for want of memory: R22's sign-off (below) had been
+started beside it on the 47 GB machine. R20 has no verdict. Its global
+route left 41 tracks over capacity on 41 edges, against 1 on R18, from
+changes elsewhere in the flow.
+
+Global-route overflow: the gcell grid (R20 to R22)
+--------------------------------------------------
+
+R20's 41 edges, read from its congestion report, were all vertical: most
+in the window channels of engine 0's last pair and engine 1's third pair,
+and a few in the gcell columns at the macros' edges and tops. R18's one
+edge lay in the gcell column at a macro's pin edge, just below its top. The router's
+gcells are 7.2 um (15 Metal2 pitches) from the die's origin, and the
+window macros stood anywhere against that grid: a macro's pin edge at
+3,723.36 um left 0.96 um of the gcell column from 3,722.4 um beside the
+macro, which the router counts as 4 tracks on Metal2 and Metal4 together,
+against 24 or more in a channel column. The wires from the pins turn up in
+that column, which then runs over. The router's ``-grid_origin`` did not
+move the grid (``tools/README.rst``), so the macros moved instead: each
+facing pair now stands with the east macro's west edge on a gridline and
+the west macro's east edge 0.04 um past one (its width is not a whole
+number of sites), which makes the channels 129.56 um wide where they were
+130 (``flow/macros.tcl``, ``GRT_GCELL``).
+
+R21 is the flow to global route at that change (commit 86a5d0b, before its
+overflow check learnt that the router writes no report without overflow):
+the first route ended with no edge over capacity, and so did every
+incremental route after the repairs. Placed setup came out at +0.333 ns
+(-0.402 on R19 and R20) and placed hold at -0.561 ns. R22, the clean
+``make signoff`` of the same commit, gave the same overflow figures as R21
+in every round of its global route. The change also cleared R20's edges
+inside the channels, away from the macros; which wires moved there was not
+traced. The congestion map of R22 (``doc/images/congestion_r22.png``, from
+``make congestion-picture``) shows no crowded edge, beside R10's 215
+(``doc/images/congestion_r10.png``) and R16's 14
+(``doc/images/congestion_r16.png``). The row ``global_route_overflow`` left
+``signoff/pending``, and so did ``placed:setup``. Detailed routing now
+starts with no overflow, and the global-route recipe stops if any edge is
+left (``scripts/check_overflow.sh``, seen to fail on a crowded report and
+on a missing report that the log does not account for).
+
+Whole sign-off of R22
+---------------------
+
+R22 is ``make signoff SIGNOFF_RECORD=--record`` on a clean clone of commit
+86a5d0b, 94 min: the flow with the ECO, the routed timing and the hand-off
+views (about 40 min), the whole sign-off (53 min), then the own checks and
+the view checks with their fault cases. Verdict **SIGNOFF PASS**: 28
+checks passed and 6 had nothing to judge (lock, which found nothing to
+compare from the clean clone, frozen, rebuilt, levels, faults, and record,
+which wrote ``runs/signoff.csv``). Check lines: ``runs/signoff_r22_excerpt.txt``.
+
+============================= ==================================================
+figure                        R22
+============================= ==================================================
+setup, all modes, slow        +0.073 ns (func and mbist)
+hold, all modes, fast         +0.053 ns (capture)
+electrical                    37 of 37
+IR drop, static               VDD 0.754% (9.05 mV), VSS 0.725% (8.70 mV)
+power, workload, typical      208.7 mW (clock 46.8 mW, leakage 0.04 mW)
+clock skew (sign-off)         0.261 ns; port skew 0.079 ns
+coverage                      98.93% lines, 97.46% branches
+mutants                       26 of 30, 17 of 20 in control
+goals                         129 and 130 cycles a block, MBIST 5,157 cycles,
+                              die 6,465,215 um2
+routed wire                   12.81 m, 1,422,976 vias, 0 violations
+standard-cell area, routed    3,115,722 um2
+============================= ==================================================
+
+Two notes of sign-off stand beside the pass and are left open here: the
+comparison of the routed netlist with the RTL (check ``rtl``) rests on
+20,000 random cycles, not on a proof, for 818 of its 90,175 compare
+points, all in the bilinear filters' sums; and the kit's extra DRC rules
+and the density rules were not run (the main deck was).
+
+Flow against sign-off, worst slack over all four modes:
+
+============ ================= ================= ===========
+corner       flow (ns)         sign-off (ns)     difference
+============ ================= ================= ===========
+slow setup   +0.0722           +0.0731           1 ps
+fast hold    +0.0527           +0.0527           0 ps
+============ ================= ================= ===========
+
+The ten worst setup and hold paths are in ``runs/signoff_r22_paths.txt``.
+The worst four setup paths now run through the footprint logic
+(``u_coord_gen.u_footprint.t1_fv[1]`` to ``t2_edge``, +0.073 to +0.241 ns),
+where one ``sg13g2_o21ai_1`` (``_184937_``) takes 1.388 ns of the 6.83 ns:
+a size-1 gate driving a long net that repair left. The next step there is
+to size that gate up or buffer its net in the ECO, which would gain most
+of a nanosecond. The fifth is a window macro's read into its output
+register (+0.319 ns); the core reset's recovery paths, R17's worst, are
+now at +2.06 ns, since the macros' new places shortened the reset's run
+to the east mesh. The six worst hold paths are window write data and
+addresses into the macros (+0.053 ns), the ECO's 0.05 ns hold margin, and
+one APB configuration bit into its shadow copy in ``capture``.
+
+The own checks on R22, each with its fault case, passed: scan shift
+through all 16 chains and MBIST through the TAP (one fault a macro, each
+caught in its own bit; ``rst_n`` pulsed around Capture-DR) on the final
+netlist, the four-state reset check on the RTL, the synthesized and the
+final netlists, utilization 62.0%, skew 0.262 ns over the registers with
+the macros 0.738 ns ahead of their mean, hold buffers 0.55% (17,141 um2,
+from 1.32% on R20, since the new placement needed far fewer), chains of
+1,766 and 1,767 flops with 2 lockup latches and stitching 2.58%, and the
+bench figures (129 cycles, fill to pixel at most 13). So did the checks of
+the hand-off views (``runs/handoff.rst``). ``make signoff`` itself still
+exited with a failure: it matched sign-off's last line against exactly
+``SIGNOFF PASS``, where sign-off prints ``SIGNOFF PASS svc: 28 passed;
+...``. The match now takes the first two words (commit 4e9ae38).
+
+The scan description's own figure, the distance between chain neighbours
+over the routed wire, read 4.46% on R22 (4.20% on R17); it counts the whole
+distance from each flop to the next even where the scan input joins a
+functional net that passes nearby, which the own check counts from the
+scan input to the nearest pin of that net.
+

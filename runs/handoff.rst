@@ -144,3 +144,36 @@ mean, against the flow's ``MACRO_CLOCK_LEAD`` of 0.8 ns. The own skew check
 extraction did not reach its timer and it timed without wires; its skew
 figure of 0.298 ns was wire-less for the same reason. It now reads the slow
 corner's SPEF of ``flow/extract.tcl``.
+
+Views of R22, the signed-off layout
+-----------------------------------
+
+``make signoff`` of R22 (clean clone of commit 86a5d0b) wrote the views with
+``make handoff`` from its final database and checked them with
+``make handoff-checks`` and ``make handoff-checks-faults`` against its own
+whole sign-off (``build/signoff/svc``). Every check and every fault case
+passed:
+
+=================== ======================================================
+check               result on R22
+=================== ======================================================
+abstract            5090.40 x 1270.08 um; 668 signal pins equal in the LEF,
+                    the DEF and the GDS; 12 supply taps on the DEF's straps
+                    and at sign-off's sources; obstructions on 6 layers,
+                    open only at the taps; 16 and 4 macro instances in the
+                    GDS with 9,436 and 9,274 shapes of their own layout
+timing views        slow 740, typical 764, fast 780 port checks within
+                    0.05 ns of sign-off's functional timing; the largest
+                    difference is the hold of ``axi_rd_rvalid``, 0.048 ns
+                    less in the slow view than at sign-off (0.800 against
+                    0.848 ns), every other one is 0.030 ns or less; the
+                    reset pins have no arcs, since sign-off gives them only
+                    a path bound
+constraints         ``func``, ``shift``, ``capture``, ``mbist`` read against
+                    the final netlist with no warning, 3 clocks each
+pin order           538 north, 130 west, none south or east, equal to the LEF
+parasitics          slow and fast SPEF equal to sign-off's but for the date
+                    (175,248 nets)
+TAP table           the specification's section TAP instructions equals the
+                    RTL's table (5 instructions, IDCODE 0x10536001)
+=================== ======================================================

@@ -36,6 +36,9 @@ R16   routed, GDS      -0.402      -2.287   +0.051   147,440    14 / 14         
 R17   make signoff     -0.402      -2.287   +0.050   147,440    14 / 14           0     4,292,968 final
 R18   routed, GDS      -0.489      -6.136   +0.056   --         1 / 1             --    4,286,482 final
 R19   placement        -0.402      -2.287   --       --         not run           --    --
+R20   make signoff     -0.402      -2.287   +0.050   147,440    41 / 41           --    4,293,059 final
+R21   global route     +0.333      0        --       147,440    0 / 0             --    --
+R22   make signoff     +0.333      0        +0.053   147,440    0 / 0             0     4,242,428 final
 ===== ================ =========== ======== ======== ========== ================= ===== ===========================
 
 Areas include the 20 macros (1,126,706 um2). WNS and TNS at global route are
@@ -67,14 +70,19 @@ Records:
 - ``own_checks.rst``: the project's own checks and their fault inputs.
 - ``closure.rst``: the first whole sign-off (on R5), R6 to R10 and the
   whole sign-off of R10.
-- ``closure_signoff.rst``: R11 to R19 and the ``make signoff`` run R17: the
-  flow's timing on sign-off's parasitics, the global-route overflow, the
-  hold buffers, the scan order and the signed-off figures.
+- ``closure_signoff.rst``: R11 to R22, the ``make signoff`` runs R17, R20
+  and R22 and the release run: the flow's timing on sign-off's parasitics,
+  the global-route overflow and its fix, the hold buffers, the scan order
+  and the signed-off figures.
 - ``handoff.rst``: the hand-off views and their checks.
 - ``signoff_r5_excerpt.txt`` and ``signoff_r10_excerpt.txt``: the check
   lines of the two whole sign-off runs.
 - ``signoff_r17_excerpt.txt`` and ``signoff_r17_paths.txt``: the check
   lines and the worst paths of the whole sign-off of R17.
-- ``signoff.csv``: the main figures of the whole sign-off of R17, written by
+- ``signoff_r22_excerpt.txt`` and ``signoff_r22_paths.txt``: the check
+  lines and the worst paths of the whole sign-off of R22, the signed-off
+  layout; ``signoff_release_excerpt.txt``: the check lines of the release
+  run on the same database.
+- ``signoff.csv``: the main figures of the whole sign-off of R22, written by
   ``signoff run signoff/svc.toml --record``; sign-off's record check
   compares later runs with it.
