@@ -240,7 +240,7 @@ placed hold               -0.561 ns in the flow's estimate before the clock tree
                           is repaired once the trees are built, and the routed layout is judged by sign-off
 ========================= ====================================================================================
 
-The whole sign-off of R22 (``make signoff`` on a clean clone of commit 86a5d0b) gave SIGNOFF PASS in all four modes at all three corners, and every own check and view check passed; the release run and the release commit are named in the README.
+The whole sign-off of R22 (``make signoff`` on a clean clone of commit 86a5d0b) gave SIGNOFF PASS in all four modes at all three corners, and every own check and view check passed; R23 rebuilt the same layout from a clean clone of commit ec38c7f and passed ``make signoff`` whole, and the release run on R22's database (``signoff run --release``) gave SIGNOFF PASS as well. The release commit is named in the README.
 
 Software
 --------

@@ -418,3 +418,34 @@ distance from each flop to the next even where the scan input joins a
 functional net that passes nearby, which the own check counts from the
 scan input to the nearest pin of that net.
 
+
+Release run
+-----------
+
+``signoff run signoff/svc.toml --release --out build/signoff/release`` ran
+once, on R22's database, from a checkout of commit ec38c7f (which adds the
+verdict match of ``make signoff``, the tools notes and R22's
+``runs/signoff.csv`` to 86a5d0b and changes no input of the layout), in
+50 min. Verdict **SIGNOFF PASS**: 30 checks passed, among them lock, which
+compared the locked limits (2 of 2), and record, which compared the run
+with R22's ``runs/signoff.csv`` (18 of 18 items); 4 had nothing to judge (frozen, rebuilt, levels,
+faults). The kit's extra DRC rules were not run there either ("a release
+of over 10,000 cells"), nor the density rules. Check lines:
+``runs/signoff_release_excerpt.txt``.
+
+R23: make signoff passes from a clean checkout
+----------------------------------------------
+
+R23 is ``make signoff SIGNOFF_RECORD=--record`` on a clean clone of commit
+ec38c7f, with the verdict match fixed. It took 110 min, of which its
+sign-off was held stopped for 18 min at its start while the release run
+ended, since the two sign-off runs together did not fit in memory (R20's
+sign-off had been stopped by the kernel for that). It rebuilt R22's layout
+exactly: the final DEF, netlist, database, abstract and slow timing view
+have the same SHA-256 as R22's, the GDS has the same records but for its
+date stamps, the SPEF files differ only in their date line, and the flow's
+routed timing is the same to the last digit. Sign-off: **SIGNOFF PASS**, 28
+checks passed, 6 had nothing to judge, and its ``--record`` figures equal
+R22's ``runs/signoff.csv``. The own checks, the view checks and all 28 fault
+cases passed, and ``make signoff`` ended with "make signoff: sign-off and
+own checks PASS" and exit status 0.

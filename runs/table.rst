@@ -39,6 +39,7 @@ R19   placement        -0.402      -2.287   --       --         not run         
 R20   make signoff     -0.402      -2.287   +0.050   147,440    41 / 41           --    4,293,059 final
 R21   global route     +0.333      0        --       147,440    0 / 0             --    --
 R22   make signoff     +0.333      0        +0.053   147,440    0 / 0             0     4,242,428 final
+R23   make signoff     +0.333      0        +0.053   147,440    0 / 0             0     4,242,428 final
 ===== ================ =========== ======== ======== ========== ================= ===== ===========================
 
 Areas include the 20 macros (1,126,706 um2). WNS and TNS at global route are
@@ -70,8 +71,8 @@ Records:
 - ``own_checks.rst``: the project's own checks and their fault inputs.
 - ``closure.rst``: the first whole sign-off (on R5), R6 to R10 and the
   whole sign-off of R10.
-- ``closure_signoff.rst``: R11 to R22, the ``make signoff`` runs R17, R20
-  and R22 and the release run: the flow's timing on sign-off's parasitics,
+- ``closure_signoff.rst``: R11 to R23, the ``make signoff`` runs R17, R20,
+  R22 and R23 and the release run: the flow's timing on sign-off's parasitics,
   the global-route overflow and its fix, the hold buffers, the scan order
   and the signed-off figures.
 - ``handoff.rst``: the hand-off views and their checks.

@@ -2,14 +2,11 @@
 
 Ruhr-SVC is the surround-view compositor of an automotive vision SoC. It warps four cameras through sparse meshes into up to four output views, one 32x8 block at a time: two camera engines with bilinear filters, a seam blender, a 256-bit AXI4 read manager and a 128-bit AXI4 write manager, APB4 configuration, an IEEE 1149.1 TAP, full scan and memory BIST. It is one flat block, `svc` (top `svc_top`), in IHP SG13G2 at a 128 MHz core clock, with 20 SRAM macros. This build has `PIXELS_PER_CYCLE` (P) = 2: each engine filters two output pixels a cycle, a block takes 129 cycles, and four 1920x1080 views run at about 30 frames/s (two views at 60). P = 4 would take 65 cycles a block and 60 frames/s for four views, but it came to 169,116 cells against the 147,440 of P = 2 (`runs/pixels_per_cycle.rst`), which is why P = 2 was built.
 
-![Floorplan of the signed-off candidate R17: window and mesh SRAMs, window channels, logic band, pin groups and supply taps](doc/images/svc_floorplan.png)
+![Floorplan of the signed-off layout R22: window and mesh SRAMs, window channels, logic band, pin groups and supply taps](doc/images/svc_floorplan.png)
 
-The design is **not signed off**. `make signoff` from a clean checkout of commit 944a2ff (run R17) built every stage, the hand-off views and the whole sign-off, whose verdict was SIGNOFF FAIL: 26 checks passed, including setup and hold in all four modes at all three corners, DRC, LVS, IR, coverage, mutants and all goals, and two failed. The own checks, the checks of the hand-off views and all their fault cases passed. The two failures and their fixes:
+The design is **signed off**. `make signoff` on a clean clone of commit 86a5d0b (run R22) built every stage to GDS, the routed timing of each mode and corner and the hand-off views, and ran the whole sign-off, whose verdict was **SIGNOFF PASS**: 28 checks passed, and 6 had nothing to judge (lock, frozen, rebuilt, levels, faults, record). The own checks, among them the scan shift simulation through all 16 chains and the MBIST simulation through the TAP on the final netlist, the checks of the hand-off views and all their fault cases passed. `make signoff` itself exited with a failure in R22, only because it matched sign-off's last line against exactly `SIGNOFF PASS` where sign-off prints `SIGNOFF PASS svc: 28 passed; ...`; the match was fixed in commit 4e9ae38. R23, `make signoff` on a clean clone of commit ec38c7f with that fix, rebuilt the same layout (equal DEF, netlist and database; GDS and SPEF equal but for their dates), gave SIGNOFF PASS again with the same recorded figures, passed every own check, view check and fault case, and ended with exit status 0. The release run, `signoff run signoff/svc.toml --release` on R22's database, gave **SIGNOFF PASS** too: 30 checks passed, among them lock (the locked limits compared) and record (R22's figures found again), and 4 had nothing to judge.
 
-- electrical: one macro input, `g_engine[0].u_engine.g_macro[2].u_sram.u_macro/A_MEN`, at 0.695 ns against its 0.595 ns slew limit at the slow corner, driven by a `sg13g2_nor4_2` that repair could not size up. The ECO now buffers such macro inputs.
-- constrained: a path from `tck` to `pclk` had no bound, into the scan input of `u_apb_regs.pwdata_q[2]`: the constraints still put `scan_in[0]` on `tck`, by the old chain order, where the new order starts chain 0 on `pclk` flops (below).
-
-Both fixes came after R17. Run R18 (the flow at commit b3a5114, then `signoff run --only slack,electrical,constrained,exceptions,sdc,crossings`) passed electrical (37 of 37) and slack (78 of 78, flow +0.431 ns setup and +0.056 ns hold), and the routed netlist is equivalent to the RTL. It failed crossings: the tour of scan chain 1 may run either way between its pins, and in R18 it ended on a `pclk` flop at `scan_out[1]`, which the port constraints time on `clk`, since they still name each scan pin's clock by the old domain order. The fix is now in (each chain keeps its first and last domain at its pins, and the constraints give `scan_in[0]`, `scan_in[1]` and `scan_out[0]` the clock `pclk` and every other scan pin `clk`), and the bounds between `tck` and `pclk` added after R17 are taken out again. Only the early sign-off of its placement (R19) has checked it; no whole `make signoff` has run since R17, and no run has given SIGNOFF PASS. The release run (`signoff run --release`) was not made, and no release is tagged.
+Excerpts: `runs/signoff_r22_excerpt.txt` (check lines), `runs/signoff_r22_paths.txt` (worst paths), `runs/signoff.csv` (figures written by `--record`); the run records are in `runs/table.rst` and `runs/closure_signoff.rst`.
 
 ## RTL freeze
 
@@ -17,45 +14,56 @@ The RTL is frozen at commit 5b106a7. Later RTL changes need a reason from a repo
 
 | figure | value | run |
 |---|---|---|
-| cells after synthesis | 147,440 (137,068 logic, 28,268 registers) | R17 |
-| standard-cell area, routed | 3,166,262 um2 | R17 |
-| macro area | 1,126,706 um2 (16 of 64x64, 4 of 512x32) | R17 |
-| die | 5090.40 x 1270.08 um (6,465,215 um2), core 5070.24 x 1247.40 um | R17 |
+| cells after synthesis | 147,440 (137,068 logic, 28,268 registers) | R22 |
+| standard-cell area, routed | 3,115,722 um2 | R22 |
+| macro area | 1,126,706 um2 (16 of 64x64, 4 of 512x32) | R22 |
+| die | 5090.40 x 1270.08 um (6,465,215 um2), core 5070.24 x 1247.40 um | R22 |
 
 ## Targets and results
 
-All figures are from R17, `make signoff` on a clean checkout of commit 944a2ff, unless the row says otherwise. Excerpts: `runs/signoff_r17_excerpt.txt` (check lines), `runs/signoff_r17_paths.txt` (worst paths).
+All figures are from R22, `make signoff` on a clean clone of commit 86a5d0b, unless the row says otherwise.
 
 | target | specification | measured | result |
 |---|---|---|---|
-| setup, four modes, three corners | WNS >= 0 at 128 MHz | +0.041 ns (func and mbist, slow corner); the flow's own routed timing read +0.039 ns | pass |
-| hold, four modes, three corners | WNS >= 0 | +0.050 ns (fast corner); the flow read +0.051 ns | pass |
-| slew, capacitance, fanout | within limits | one macro input over its slew limit (0.695 against 0.595 ns) | fail, fixed after R17 |
-| crossings bounded and listed | every crossing | `scan_in[0]` on `tck` into a `pclk` flop unbounded (R17); `pclk` flop into `scan_out[1]` on `clk` unlisted (R18) | fail; fixed, checked by the early run only (R19) |
-| DRC (kit's main deck), LVS, antenna, routing | clean | clean; extra deck rules left out | pass |
-| static IR drop at the workload's power | <= 1.6% | 0.775% (9.30 mV) | pass |
-| power, workload | | 208.8 mW | |
+| setup, four modes, three corners | WNS >= 0 at 128 MHz | +0.073 ns (func and mbist, slow corner); the flow's own routed timing read +0.072 ns | pass |
+| hold, four modes, three corners | WNS >= 0 | +0.053 ns (fast corner); the flow read +0.053 ns | pass |
+| slew, capacitance, fanout | within limits | 37 of 37 items | pass |
+| crossings bounded and listed | every crossing | 17 of 17 (crossings), 33 of 33 (constrained), 3 of 3 (exceptions) | pass |
+| DRC (kit's main deck), LVS, antenna, routing | clean | clean; the kit's extra rules and density not run | pass |
+| equivalence of the routed netlist with the RTL | equal | equal, with scan_en = 0; 818 of 90,175 compare points rest on 20,000 random cycles, not a proof | pass (sign-off's note) |
+| static IR drop at the workload's power | <= 1.6% | VDD 0.754% (9.05 mV), VSS 0.725% | pass |
+| power, workload | | 208.7 mW at the typical corner | |
 | die area | <= 6,466,000 um2 | 6,465,215 um2 | pass |
 | block cycles, sustained four views | <= 130 at P = 2 | 129.0 | pass |
 | block cycles, every block split (20 degrees) | <= 130 at P = 2 | 130.0 | pass |
 | cells | about 105,000 | 147,440 at P = 2 (169,116 at P = 4) | over the estimate |
 | starting utilization | 62% | 62.0% | pass (own check) |
-| core-domain skew | <= 0.7 ns | 0.318 ns over the registers | pass (own check) |
-| hold buffers | < 2% of cell area | 1.33% (41,992 um2) | pass (own check) |
-| scan | 16 chains within one flop, stitching <= 3% of wirelength | 1,766 or 1,767 flops, 2 lockup latches, stitching 2.40% | pass (own check) |
+| core-domain skew | <= 0.7 ns | 0.262 ns over the registers (sign-off: 0.261 ns) | pass (own check) |
+| hold buffers | < 2% of cell area | 0.55% (17,141 um2) | pass (own check) |
+| scan | 16 chains within one flop, stitching <= 3% of wirelength | 1,766 or 1,767 flops, 2 lockup latches, stitching 2.58% | pass (own check) |
 | scan shift, MBIST, four-state reset on the final netlist | pass | all 16 chains, all 20 macros with a fault caught, every control output known | pass (own checks) |
 | fill to first pixel | <= 14 cycles | at most 13 over 114 waited parts (P = 2) | pass (own check, measurement) |
 | MBIST | <= 20,000 core cycles | 5,157 | pass |
 | coverage | 90% of lines and branches | 98.9% lines, 97.5% branches | pass |
 | mutants | 26 of 30 over all modules, 14 of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | pass |
-| global-route overflow before detailed routing | none | 14 tracks on 14 gcell edges (R17), 1 (R18) | open |
-| placed setup WNS | no worse than -0.39 ns | -0.402 ns (R17), -0.489 ns (R18), flow estimate before the tree | open |
+| global-route overflow before detailed routing | none | none (217 tracks on R10, 14 on R17, 41 on R20) | pass (own check) |
+| placed setup WNS | no worse than -0.39 ns | +0.333 ns, flow estimate before the tree | pass (own check) |
+| hand-off views | each checked | abstract, Liberty at three corners within 0.05 ns of sign-off, SDC of four modes, pin order, SPEF, TAP table | pass (own checks) |
 
 ## State
 
-Closed: the specification, interface and review table; the RTL at size, frozen; the testbench with its reference model; constraints for `func`, `shift`, `capture` and `mbist`; floorplan, grid, placement, scan order, clock trees, routing, a three-round ECO on sign-off's parasitics, and GDS; the hand-off views and their checks; the project's own checks, each seen to fail on a bad input.
+Closed: the specification, interface and review table; the RTL at size, frozen; the testbench with its reference model; constraints for `func`, `shift`, `capture` and `mbist`; floorplan, grid, placement, scan order, clock trees, routing with no global-route overflow, a three-round ECO on sign-off's parasitics, and GDS; the whole sign-off with SIGNOFF PASS; the hand-off views and their checks; the project's own checks, each seen to fail on a bad input.
 
-Open (`signoff/pending`): global-route overflow (14 tracks on R17, 1 on R18, from 217 on R10; detailed routing is clean), placed setup at -0.489 ns (R18), the split-block cost at P = 4 and the fill-to-pixel bound at P = 4. Open besides: a whole `make signoff` with SIGNOFF PASS after the fixes, and the release run.
+Open (`signoff/pending`, the project's own rows; none is a check of sign-off): the split-block cost at P = 4 (130 cycles a block at P = 2 when every block splits, within the goal; the halves alone take 66 at P = 4), the fill-to-pixel bound at P = 4 (at most 13 cycles at P = 2 by measurement, not by proof; 16 at P = 4 in a scratch run), and placed hold at -0.561 ns before the clock tree (repaired after it; sign-off hold +0.053 ns). Open besides: four-state bench runs report unknown first pixel pairs (`runs/own_checks.rst`); sign-off's RTL comparison rests on random simulation for 818 compare points in the bilinear filters; the worst setup path (+0.073 ns) runs through a size-1 gate that takes 1.388 ns (`runs/closure_signoff.rst`).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, the last commit of the records below. Its layout is the one that R22 built from commit 86a5d0b and R23 rebuilt from commit ec38c7f; the commits after 86a5d0b change no input of the layout (the verdict match of `make signoff`, the tools notes, the recorded figures, records and documents). Every figure in this README comes from R22 and R23 unless a row names another run.
+
+- Verdicts: whole sign-off of R22 and of R23 SIGNOFF PASS (28 checks passed); release run on R22's database SIGNOFF PASS (30 passed, `runs/signoff_release_excerpt.txt`); `make signoff` of R23 passed with every own check, including the netlist simulations of scan shift through all 16 chains and of MBIST through the TAP with one faulty macro caught and `rst_n` pulsed around Capture-DR.
+- Views (`make handoff`, into `build/svc/handoff`, from the final database, not committed): GDS with the macros' layout, LEF abstract with the twelve TopMetal1 supply taps, Liberty at the slow, typical and fast corners, the final netlist, SPEF at the slow and fast corners, SDC of `func`, `shift`, `capture` and `mbist`, the pin order, the scan chain description and the TAP instruction table; each checked (`runs/handoff.rst`).
+- Signed off: the modes `func`, `shift`, `capture` and `mbist`, each at `slow_1p08V_125C`, `typ_1p20V_25C` and `fast_1p32V_m40C`, with `clk` at 128 MHz, `pclk` at 50 MHz and `tck` at 25 MHz in function (25 MHz for all three in `shift` and `capture`).
+- Open, with figures: the split-block cost and the fill-to-pixel bound at P = 4 and placed hold at -0.561 ns before the tree (`signoff/pending`); the 818 compare points of the RTL comparison that rest on random simulation; the kit's extra DRC rules and density, which sign-off did not run; unknown first pixel pairs in four-state bench runs.
 
 ## Hand-off
 
@@ -69,7 +77,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/svc.toml --only lock,design,bench,coverage,mutants`, the flow at full size from synthesis through detailed routing, the ECO and GDS, `signoff run --early` on the placed DEF, equivalence of the routed netlist with the RTL, the floorplan, routing, overflow and power-source checks with their fault cases, the placed slack check against `signoff/pending`, and `signoff run --only slack,electrical` on the routed layout.
 
-The sign-off of the block is `make signoff`: every stage from a clean checkout, the routed timing of each mode and corner, the hand-off views, `signoff run signoff/svc.toml` whole, then the own checks and the view checks with their fault cases. It fails unless sign-off says SIGNOFF PASS and every check passes. Other targets: `make synth floorplan place cts global-route route eco final routed-timing handoff`, `make own-checks own-checks-faults handoff-checks handoff-checks-faults`, `make floorplan-picture`.
+The sign-off of the block is `make signoff`: every stage from a clean checkout, the routed timing of each mode and corner, the hand-off views, `signoff run signoff/svc.toml` whole, then the own checks (among them the scan shift and MBIST simulations of the final netlist) and the view checks with their fault cases. It fails unless sign-off says SIGNOFF PASS and every check passes. Other targets: `make synth floorplan place cts global-route route eco final routed-timing handoff`, `make own-checks own-checks-faults handoff-checks handoff-checks-faults`, `make floorplan-picture congestion-picture`.
 
 ## Tools
 
