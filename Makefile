@@ -320,3 +320,6 @@ include scripts/own_checks.mk
 
 # PICTURES OF THE FINAL LAYOUT
 include scripts/pictures.mk
+
+# ECO
+include scripts/eco.mk
