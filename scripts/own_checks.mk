@@ -33,7 +33,7 @@ endef
 .PHONY: own-checks own-checks-faults own-scan-sim own-scan-sim-fault own-mbist-sim own-mbist-sim-fault \
 	own-reset-sim own-reset-sim-fault own-utilization own-utilization-fault own-skew own-skew-fault \
 	own-hold-buffers own-hold-buffers-fault own-scan-chains own-scan-chains-fault own-bench-figures \
-	own-bench-figures-fault own-clock-arrivals
+	own-bench-figures-fault own-clock-arrivals own-clock-corners own-clock-corners-fault
 
 own-checks: own-scan-sim own-mbist-sim own-reset-sim own-utilization own-skew own-hold-buffers \
 	own-scan-chains own-bench-figures
@@ -72,11 +72,13 @@ own-reset-sim-fault:
 OWN_CLOCK_STAGE ?= 6_final
 OWN_CLOCK_PARASITICS ?= spef
 OWN_CLOCK_SPEF ?= $(PARASITICS)/final_slow.spef
+OWN_CLOCK_CORNER ?= slow
 own-clock-arrivals:
 	@mkdir -p $(dir $(OWN_SKEW_REPORT))
 	@test -f $(FLOW_RESULTS)/$(OWN_CLOCK_STAGE).odb || \
 	{ echo "SKEW FAIL: no database $(FLOW_RESULTS)/$(OWN_CLOCK_STAGE).odb"; exit 1; }
-	$(FLOW) NUM_CORES=$(OWN_THREADS) ODB=$(FLOW_RESULTS)/$(OWN_CLOCK_STAGE).odb STAGE_SDC=$(OWN_CLOCK_STAGE).sdc \
+	$(FLOW) NUM_CORES=$(OWN_THREADS) CORNERS=$(OWN_CLOCK_CORNER) CORNER=$(OWN_CLOCK_CORNER) \
+	ODB=$(FLOW_RESULTS)/$(OWN_CLOCK_STAGE).odb STAGE_SDC=$(OWN_CLOCK_STAGE).sdc \
 	PARASITICS=$(OWN_CLOCK_PARASITICS) SPEF=$(PROJECT_DIR)/$(OWN_CLOCK_SPEF) OUT=$(PROJECT_DIR)/$(OWN_SKEW_REPORT) \
 	RUN_SCRIPT=scripts/own_clock_arrivals.tcl RUN_LOG_NAME_STEM=own_clock_arrivals run
 
@@ -86,6 +88,33 @@ own-skew: own-clock-arrivals
 own-skew-fault: own-clock-arrivals
 	tests/own/own_skew_fault.sh $(OWN_SKEW_REPORT) $(OWN_DIR)/skew_fault/arrivals.txt
 	$(call own_expect_failure,scripts/own_skew.py $(OWN_DIR)/skew_fault/arrivals.txt,the skew check,SKEW FAIL: core-domain skew)
+
+# CLOCK ARRIVALS AT EVERY CORNER
+# The final layout in the functional mode, one session a corner, on sign-off's
+# parasitics (the nominal extraction at typical, scaled for slow and fast).
+OWN_CORNERS := slow typ fast
+OWN_CORNER_ARRIVALS = $(OWN_DIR)/clock_arrivals_$(1).txt
+OWN_CORNER_RUN = $(FLOW) NUM_CORES=1 ODB=$(FINAL_ODB) MODE_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc \
+	PARASITICS=spef RUN_SCRIPT=scripts/own_clock_arrivals.tcl
+own-clock-corners:
+	@mkdir -p $(OWN_DIR)
+	@for corner in $(OWN_CORNERS); do test -f $(PARASITICS)/final_$$corner.spef || \
+	{ echo "SKEW FAIL: no parasitics $(PARASITICS)/final_$$corner.spef"; exit 1; }; done
+	echo $(OWN_CORNERS) | tr ' ' '\n' | xargs -P 3 -I {} bash -c '$(OWN_CORNER_RUN) CORNERS={} CORNER={} \
+	SPEF=$(PROJECT_DIR)/$(PARASITICS)/final_{}.spef OUT=$(PROJECT_DIR)/$(call OWN_CORNER_ARRIVALS,{}) \
+	RUN_LOG_NAME_STEM=own_clock_arrivals_{} run > $(OWN_DIR)/own_clock_arrivals_{}.log 2>&1 || \
+	{ cat $(OWN_DIR)/own_clock_arrivals_{}.log; exit 1; }'
+	scripts/own_skew.py $(foreach corner,$(OWN_CORNERS),$(call OWN_CORNER_ARRIVALS,$(corner))) | \
+	tee $(OWN_DIR)/clock_corners.txt
+
+# A session with a second corner loaded is refused.
+own-clock-corners-fault:
+	@mkdir -p $(OWN_DIR)/corners_fault
+	$(OWN_CORNER_RUN) CORNERS="slow typ" CORNER=typ SPEF=$(PROJECT_DIR)/$(PARASITICS)/final_typ.spef \
+	OUT=$(PROJECT_DIR)/$(OWN_DIR)/corners_fault/clock_arrivals_typ.txt RUN_LOG_NAME_STEM=own_clock_arrivals_fault run \
+	> $(OWN_DIR)/corners_fault/own_clock_arrivals.log 2>&1 || { cat $(OWN_DIR)/corners_fault/own_clock_arrivals.log; exit 1; }
+	$(call own_expect_failure,scripts/own_skew.py $(OWN_DIR)/corners_fault/clock_arrivals_typ.txt,\
+	the corner arrival check,typ corner was timed with the scenes slow typ loaded)
 
 # STARTING UTILIZATION
 OWN_LEFS = $(OWN_LEF) $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
