@@ -83,19 +83,25 @@ clock pin   function  ``shift``, ``capture`` notes
 
 The three clocks are asynchronous to each other in function and during MBIST, and the block synchronises every crossing itself. In ``shift`` and ``capture`` the tester drives all three pins from one 25 MHz waveform, so the SoC's test clock selection must route the tester clock to all three. Each clock pin is assumed to be driven by a ``sg13g2_buf_8``.
 
-The block contains its own clock trees. The insertion delay below is the mean arrival at the block's registers, from sign-off's clock figures of R22 in the functional mode (the mean of early and late arrival, ``sg13g2_buf_8`` driver included). The port budgets count from the mean. Because in ``shift`` and ``capture`` one waveform drives all three, the flow delays the ``pclk`` and ``tck`` roots after the clock tree is built to within 50 ps of the ``clk`` registers' mean as the flow then estimates it. After routing and the ECO, sign-off of R22 read ``pclk`` 14 ps after ``clk`` and ``tck`` 188 ps before it at the slow corner, and met hold in ``shift`` and ``capture`` with that (+0.053 ns at worst).
+The block contains its own clock trees. The insertion delay is the mean arrival at the block's registers in the functional mode (the mean of early and late arrival, ``sg13g2_buf_8`` driver included), and the port budgets count from it. Because in ``shift`` and ``capture`` one waveform drives all three, the flow delays the ``pclk`` and ``tck`` roots after the clock tree is built to within 50 ps of the ``clk`` registers' mean as the flow then estimates it. After routing and the ECO, sign-off of R22 read ``pclk`` 14 ps after ``clk`` and ``tck`` 188 ps before it at the slow corner, and met hold in ``shift`` and ``capture`` with that (+0.053 ns at worst).
 
-======== ===================== ===================== =====================
-clock    slow (1.08 V, 125 C)  typical (1.2 V, 25 C) fast (1.32 V, -40 C)
-======== ===================== ===================== =====================
-``clk``  1.967                 1.255                 0.852
-``pclk`` 1.981                 1.231                 0.808
-``tck``  1.779                 1.130                 0.766
-======== ===================== ===================== =====================
+The macros' clock pins are clocked ahead of the registers, so that their input hold is met without delay cells (section Macro timing of the Ruhr-SVC specification). The flow places that branch to lead the registers' mean by ``MACRO_CLOCK_LEAD``, 0.8 ns, at the slow corner. The lead consists of buffer delay and therefore shrinks at the faster corners.
 
-All figures are in ns. Sign-off of R22 read a clock skew of 0.261 ns and a port skew of 0.079 ns. The Liberty views give the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin, without the driver.
+We measured the insertion delay and the lead on the released database, the layout of R22 (a clean clone of commit 86a5d0b), with ``make own-clock-corners OWN_DIR=build/svc/checks_corners`` on 2026-12-24, using the scripts of commit 0135629. It times each corner in a session of its own, with that corner's cell and SRAM Liberty only. The parasitics are those of sign-off, which is the nominal extraction at the typical corner with its capacitance scaled by 1.12 for slow and 0.88 for fast. The flow's ``final_typ.spef``, ``final_slow.spef`` and ``final_fast.spef`` were used, and they equal sign-off's own files except for the date line.
 
-The macros' clock pins are clocked ahead of the registers, so that their input hold is met without delay cells (section Macro timing of the Ruhr-SVC specification). The flow places that branch to lead the registers' mean by ``MACRO_CLOCK_LEAD``, 0.8 ns. On R22 with sign-off's parasitics the 20 macros lead the registers' mean by 0.738 ns at the slow corner (own skew check: macro clock pins at 1.062 to 1.398 ns, registers' mean 1.967 ns). The lead is made of buffer delay and shrinks with it at the faster corners; it was measured there only on R10 (0.409 ns at typical and 0.242 ns at fast, against 0.708 ns at slow). The ``clk`` branch that the SoC sees is therefore shorter to the macros than to the registers, which is why the earliest figure of the slow Liberty view's ``clk`` tree (0.949 ns at the smallest input transition) lies below the register range.
+================== ======================== ======================== ========================
+clock pins         slow (1.08 V, 125 C)     typical (1.2 V, 25 C)    fast (1.32 V, -40 C)
+================== ======================== ======================== ========================
+``clk`` registers  1.967 (1.876 to 2.138)   1.255 (1.199 to 1.358)   0.852 (0.815 to 0.917)
+``pclk`` registers 1.981 (1.901 to 2.060)   1.231 (1.184 to 1.282)   0.808 (0.780 to 0.844)
+``tck`` registers  1.781 (1.778 to 1.785)   1.131 (1.127 to 1.134)   0.767 (0.763 to 0.769)
+macros (``clk``)   1.229 (1.062 to 1.398)   0.814 (0.695 to 0.931)   0.577 (0.488 to 0.660)
+macro lead         0.738                    0.441                    0.275
+================== ======================== ======================== ========================
+
+All figures are in ns, given as the mean with the earliest and latest pin in parentheses. The counts are 25,929 ``clk``, 2,267 ``pclk`` and 74 ``tck`` registers and the 40 clock pins of the 20 macros (``A_CLK`` and ``A_BIST_CLK``). The macro lead is the ``clk`` registers' mean less the macros' mean. Sign-off of R22 gives the same register means for ``clk`` and ``pclk`` at every corner, and 1 to 2 ps less for ``tck`` (1.779, 1.130 and 0.766 ns). We have not traced that difference, but note that the ``tck`` domain contains one scan lockup latch, which we count at its rising clock arrival. Sign-off of R22 also read a clock skew of 0.261 ns and a port skew of 0.079 ns.
+
+The Liberty views give the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin, without the driver. The ``clk`` branch that the SoC sees is shorter to the macros than to the registers, which is why the earliest figure of the slow Liberty view's ``clk`` tree (0.949 ns at the smallest input transition) lies below the register range.
 
 Resets
 ------
