@@ -273,7 +273,8 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) job.yml
 
 # CONTINUOUS INTEGRATION
-# Sign-off of the sources with coverage and mutants, the flow at full size
+# Sign-off of the sources with coverage and mutants, of the ECO's patched
+# sources, the flow at full size
 # through detailed routing and GDS, the early sign-off of the placed layout,
 # equivalence of the routed netlist, the floorplan and routing checks with
 # their fault cases, and sign-off's slack and electrical checks on the routed
@@ -283,6 +284,8 @@ equivalence: $(EQUIVALENCE_NETLIST)
 # sign-off alone.
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_sources
+	$(MAKE) eco-sources
+	signoff run signoff/$(ECO).toml --only lock,design,bench --out build/signoff/ci_$(ECO)_sources
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/final.v

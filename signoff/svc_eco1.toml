@@ -1,0 +1,39 @@
+include = ["signoff/svc_eco1.limits.toml", "signoff/svc_power.toml", "signoff/svc_checks.toml"]
+design = "build/svc_eco1/design.json"
+
+# The first functional ECO on the routed database of release 1.0: the
+# blender takes the second camera's pixels only for blending groups. make
+# eco-sources writes the patched copy of the RTL and bench that the design
+# description names.
+[files]
+synth = "build/svc_eco1/synth/svc_top.v"
+def = "build/svc_eco1/final.def"
+gds = "build/svc_eco1/final.gds"
+
+# FROZEN
+# Against the routed database of release 1.0. Filler cells around the new
+# cells are taken out and placed again, so fillers may differ.
+[frozen]
+start = "build/svc/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*"]
+reason = "filler cells are removed before the new cells are legalised and placed again after routing, so those beside the new cells change"
+
+# CHANGE
+# The patch adds 55 cells (48 AND gates and 7 buffers on the blend flag) and
+# touches 104 nets; repair may add a few buffers more.
+[[goal]]
+figure = "cells_added"
+max = 70
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 130
