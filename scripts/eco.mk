@@ -15,3 +15,96 @@ $(ECO_DESIGN): design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*)
 	cp -r rtl tb $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch; done
 	python3 scripts/eco_sources.py design.json $(ECO_SOURCES) $@
+
+# ECO SYNTHESIS
+# The patched copy goes through the same synthesis as the frozen RTL, so that
+# its registers carry the same names.
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(ECO_DESIGN) tools/synth.tcl tools/tools.mk constraints/svc_flow.sdc
+	@mkdir -p $(ECO_SYNTH_DIR)
+	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/files.txt
+	$(SYNTHESIS) $(TOP) $(ECO_SYNTH_DIR)/files.txt constraints/svc_flow.sdc $(ECO_SYNTH_DIR) $(THREADS) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+
+# FUNCTIONAL PATCH
+# The changed registers' fan-in cones, traced in the netlist of the patched RTL.
+ECO_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+ECO_PATCH := $(ECO_BUILD)/patch.tcl
+
+$(ECO_PATCH): $(ECO_NETLIST) eco/$(ECO).registers scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(ECO_NETLIST) eco/$(ECO).registers $(ECO_LIBS) $@
+
+# ECO STAGE
+# On the routed database of the frozen release (the flow's last ECO round),
+# in a flow variant of its own: the patch with the old cells held, then a
+# round of repair on the parasitics that sign-off extracts.
+ECO_VARIANT := eco1
+ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
+ECO_FLOW = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT)
+
+.PHONY: eco-functional eco-repair eco-final eco-routed-timing
+eco-functional: $(ECO_BUILD)/functional.def
+$(ECO_BUILD)/functional.def: $(BUILD)/final.gds $(ECO_PATCH) flow/eco_functional.tcl
+	@mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_5_start.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_5_start.sdc
+	$(ECO_FLOW) ECO_INPUT=5_5_start ECO_PATCH=$(PROJECT_DIR)/$(ECO_PATCH) ECO_OUTPUT=5_5_functional \
+	ECO_REPORT=$(PROJECT_DIR)/$(ECO_BUILD)/changes.txt RUN_SCRIPT=flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_5_functional run
+	$(ECO_FLOW) ODB=$(ECO_RESULTS)/5_5_functional.odb OUT=$(PROJECT_DIR)/$(basename $@) \
+	RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_functional run
+
+# TIMING REPAIR
+# One round on the parasitics that sign-off extracts, both corners loaded,
+# with the margins of the release's own ECO.
+ECO_PARASITICS := $(ECO_BUILD)/parasitics
+ECO_EXTRACT = $(ECO_FLOW) OPENROAD_EXE=$(EXTRACTOR) NUM_CORES=1 RUN_SCRIPT=flow/extract.tcl
+
+eco-repair: $(ECO_BUILD)/repaired.def
+$(ECO_BUILD)/repaired.def: $(ECO_BUILD)/functional.def flow/eco_repair.tcl
+	@mkdir -p $(ECO_PARASITICS)
+	$(ECO_EXTRACT) DEF=$(PROJECT_DIR)/$< OUT=$(PROJECT_DIR)/$(ECO_PARASITICS)/functional RUN_LOG_NAME_STEM=extract_functional run
+	$(ECO_FLOW) CORNERS="slow fast" ECO_INPUT=5_5_functional ECO_SPEF=$(PROJECT_DIR)/$(ECO_PARASITICS)/functional \
+	ECO_OUTPUT=5_6_repair RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_repair run
+	$(ECO_FLOW) ODB=$(ECO_RESULTS)/5_6_repair.odb OUT=$(PROJECT_DIR)/$(basename $@) \
+	RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_repair run
+
+# FINAL LAYOUT OF THE ECO
+# As for the release: the last database becomes the flow's last stage, whose
+# report writes the final DEF, netlist and SPEF, and the GDS follows.
+ECO_FINAL_ODB := $(PROJECT_DIR)/$(ECO_RESULTS)/6_final.odb
+eco-final: $(ECO_BUILD)/final.gds
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/repaired.def
+	cp $(ECO_RESULTS)/5_6_repair.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/5_6_repair.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_FLOW) do-6_final.sdc do-6_report
+	$(ECO_FLOW) do-gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/final.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final.v
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# ROUTED TIMING OF THE ECO
+ECO_ROUTED_TIMING := $(ECO_BUILD)/routed_timing
+eco-routed-timing: $(ECO_BUILD)/final_timing.txt
+$(ECO_PARASITICS)/final_slow.spef: $(ECO_BUILD)/final.gds
+	@mkdir -p $(ECO_PARASITICS)
+	$(ECO_EXTRACT) DEF=$(PROJECT_DIR)/$(ECO_BUILD)/final.def OUT=$(PROJECT_DIR)/$(ECO_PARASITICS)/final RUN_LOG_NAME_STEM=extract_final run
+
+$(ECO_BUILD)/final_timing.txt: $(ECO_PARASITICS)/final_slow.spef flow/routed_timing.tcl
+	@mkdir -p $(ECO_ROUTED_TIMING)
+	for mode in $(MODES); do for corner in slow fast; do echo $$mode $$corner; done; done | \
+	xargs -P 4 -L 1 bash -c '$(ECO_FLOW) NUM_CORES=1 CORNERS=$$1 ODB=$(ECO_FINAL_ODB) \
+	MODE_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_$$0.sdc SPEF=$(PROJECT_DIR)/$(ECO_PARASITICS)/final_$$1.spef \
+	OUT=$(PROJECT_DIR)/$(ECO_ROUTED_TIMING)/$$0_$$1.txt RUN_SCRIPT=flow/routed_timing.tcl \
+	RUN_LOG_NAME_STEM=routed_timing_$$0_$$1 run > $(ECO_ROUTED_TIMING)/$$0_$$1.log 2>&1 || \
+	{ cat $(ECO_ROUTED_TIMING)/$$0_$$1.log; exit 1; }'
+	for mode in $(MODES); do for corner in slow fast; do \
+	  printf '%-8s %-5s %s\n' $$mode $$corner "$$(awk '/worst slack max/ {setup = $$4} /worst slack min/ {hold = $$4} \
+	  END {if (setup == "" || hold == "") exit 1; print "setup " setup " hold " hold}' $(ECO_ROUTED_TIMING)/$${mode}_$$corner.txt)"; \
+	done; done > $@.new
+	mv $@.new $@
+	cat $@

@@ -1,0 +1,57 @@
+# Timing repair after the functional ECO, on the parasitics that sign-off
+# extracts, with the margins of the release's own ECO. Every cell of the
+# release is locked, so that repair may add and size only new cells and
+# buffer nets, and no old cell moves. Environment: ECO_INPUT, ECO_SPEF,
+# ECO_OUTPUT, CORNERS.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)_$corner.spef
+}
+set block [ord::get_db_block]
+
+puts "before repair:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# HELD CELLS
+# The ECO's own cells carry its prefix; all others belong to the release.
+set held {}
+foreach inst [$block getInsts] {
+  if {[string match eco1_* [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend held $inst
+  }
+}
+set_dont_touch [get_cells -quiet [lmap inst $held {$inst getName}]]
+foreach inst $held {
+  $inst setPlacementStatus LOCKED
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+if {"slow" in $::env(CORNERS)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+}
+if {"fast" in $::env(CORNERS)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ROUTING
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
