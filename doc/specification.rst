@@ -67,6 +67,8 @@ For a block with two valid cameras A (first) and B (second) and seam ``s``, the 
 
 computed exactly in signed arithmetic, with ``AX``, ``AY`` (signed 16 bit) and ``OFFSET`` (signed 32 bit) from the view's seam registers. Each of Y, U and V is then ``(A (256 - w) + B w + 128) >> 8``. A block with one valid camera takes A unchanged.
 
+The second engine's pixels enter the blend only for a group with two valid cameras, and are taken as 0 otherwise. In a block with one camera the second engine still runs and may read window words that no fill has written since reset, so from release 1.1 these never reach the sum. The first block after a reset therefore writes A, or the background, exactly, whatever the window memories held at power-up. Release 1.0 multiplied such pixels by a weight of 0, which gives the same pixels in silicon but unknown write data in four-state simulation of the first blocks (section ECO 1 of the run records).
+
 Output pixels
 ~~~~~~~~~~~~~
 
