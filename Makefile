@@ -28,7 +28,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PROJECT_DIR=$(PROJECT_DIR) DIE_MK=$(PROJECT_DIR)/$(DIE_MK) \
 	SYNTH_NETLIST_FILES=$(PROJECT_DIR)/$(NETLIST) $(LAYOUT_FLOW_VARS)
 
-.PHONY: all synth die floorplan place cts global-route route eco final routed-timing handoff global-route-trial pictures early ci signoff check-floorplan check-floorplan-fault check-route check-route-fault check-overflow-fault check-power-sources equivalence clean FORCE
+.PHONY: all synth die floorplan place cts global-route route eco final routed-timing global-route-trial pictures early ci signoff check-floorplan check-floorplan-fault check-route check-route-fault check-overflow-fault check-power-sources equivalence clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -299,23 +299,31 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff/ci_layout
 
 # SIGN-OFF
-# Every stage to GDS, the routed timing and the hand-off views, the whole
-# sign-off run, then the own checks and the checks of the views on the same
-# database, each with its fault case. Every step runs even when an earlier
-# one fails, and the target fails if any of them did. Only the verdict SIGNOFF PASS passes; SIGNOFF
-# OPEN, with misses on the pending list, fails here. SIGNOFF_RECORD=--record
-# writes the run's figures to runs/signoff.csv.
+# Release 1.0 and then ECO 1 on its database, each with every stage to GDS,
+# the routed timing and the hand-off views, the whole sign-off run, then the
+# own checks and the checks of the views on the same database, each with its
+# fault case. The ECO's own checks add the bench runs in four states and from
+# random starts on its patched sources. Every step runs even when an earlier
+# one fails, and the target fails if any of them did. Only the verdict
+# SIGNOFF PASS passes; SIGNOFF OPEN, with misses on the pending list, fails
+# here. SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 SIGNOFF_LOG := $(BUILD)/signoff.log
+ECO_SIGNOFF_LOG = $(ECO_BUILD)/signoff.log
 signoff:
 	@mkdir -p $(BUILD)
-	$(MAKE) final routed-timing handoff
 	status=0; \
+	$(MAKE) final routed-timing views || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
 	tail -n 1 $(SIGNOFF_LOG) | grep -Eq '^SIGNOFF PASS( |$$)' || status=1; \
 	$(MAKE) -k own-checks handoff-checks own-checks-faults handoff-checks-faults || status=1; \
-	if [ $$status -eq 0 ]; then echo "make signoff: sign-off and own checks PASS"; \
-	else echo "make signoff: FAIL (see the sign-off verdict and the own checks above)"; fi; \
+	$(MAKE) handoff || status=1; \
+	mkdir -p $(ECO_BUILD); \
+	signoff run signoff/$(ECO).toml $(SIGNOFF_RECORD) 2>&1 | tee $(ECO_SIGNOFF_LOG) || status=1; \
+	tail -n 1 $(ECO_SIGNOFF_LOG) | grep -Eq '^SIGNOFF PASS( |$$)' || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: sign-off of $(DESIGN) and $(ECO) and own checks PASS"; \
+	else echo "make signoff: FAIL (see the sign-off verdicts and the own checks above)"; fi; \
 	exit $$status
 
 # OWN CHECKS

@@ -41,11 +41,12 @@ $(ECO_PATCH): $(ECO_NETLIST) eco/$(ECO).registers scripts/eco_cones.py
 
 # ECO STAGE
 # On the routed database of the frozen release (the flow's last ECO round),
-# in a flow variant of its own: the patch with the old cells held, then a
-# round of repair on the parasitics that sign-off extracts.
-ECO_VARIANT := eco1
-ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
-ECO_FLOW = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT)
+# in a build folder of its own: the patch with the old cells held, then a
+# round of repair on the parasitics that sign-off extracts. The ECO's folder
+# has the layout of the release's, so that the hand-off views and the own
+# checks run on it unchanged.
+ECO_RESULTS := $(ECO_BUILD)/results/ihp-sg13g2/$(DESIGN)/base
+ECO_FLOW = $(FLOW) WORK_HOME=$(PROJECT_DIR)/$(ECO_BUILD)
 
 .PHONY: eco-functional eco-repair eco-final eco-routed-timing
 eco-functional: $(ECO_BUILD)/functional.def
@@ -75,12 +76,14 @@ $(ECO_BUILD)/repaired.def: $(ECO_BUILD)/functional.def flow/eco_repair.tcl
 
 # FINAL LAYOUT OF THE ECO
 # As for the release: the last database becomes the flow's last stage, whose
-# report writes the final DEF, netlist and SPEF, and the GDS follows.
+# report writes the final DEF, netlist and SPEF, and the GDS follows. The
+# flow copies its final constraints from the routing stage's.
 ECO_FINAL_ODB := $(PROJECT_DIR)/$(ECO_RESULTS)/6_final.odb
 eco-final: $(ECO_BUILD)/final.gds
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/repaired.def
 	cp $(ECO_RESULTS)/5_6_repair.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/5_6_repair.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/5_6_repair.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_FLOW) do-6_final.sdc do-6_report
 	$(ECO_FLOW) do-gds
 	cp $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/final.def
@@ -108,3 +111,19 @@ $(ECO_BUILD)/final_timing.txt: $(ECO_PARASITICS)/final_slow.spef flow/routed_tim
 	done; done > $@.new
 	mv $@.new $@
 	cat $@
+
+# HAND-OFF VIEWS AND OWN CHECKS OF THE ECO
+# The release's targets, run on the ECO's build folder. Its final layout,
+# parasitics and netlist come from the targets above and are never remade by
+# the release's rules there.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DIE_MK=$(DIE_MK) OWN_DESIGN_JSON=$(ECO_DESIGN) \
+	OWN_FLOORPLAN_DEF=$(BUILD)/floorplan.def HANDOFF_SIGNOFF=build/signoff/$(ECO) \
+	OWN_BENCH_LOGS=build/signoff/$(ECO)/bench \
+	-o $(ECO_BUILD)/final.gds -o $(ECO_PARASITICS)/final_slow.spef -o $(ECO_NETLIST)
+
+.PHONY: handoff eco-own-checks
+handoff: $(ECO_BUILD)/final_timing.txt
+	$(ECO_MAKE) views
+
+eco-own-checks:
+	$(ECO_MAKE) -k own-checks handoff-checks own-checks-faults handoff-checks-faults

@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# GDS, abstract, netlist, parasitics and a timing view for each corner (each in
+# For the layout of the build folder: GDS, abstract, netlist, parasitics and a timing view for each corner (each in
 # a session of its own), the constraints of each mode, the pin order, the scan
 # chains and the TAP instructions, all from the final database.
 HANDOFF := $(BUILD)/handoff
@@ -11,12 +11,12 @@ CORNER_fast := fast_1p32V_m40C
 # Parasitics as sign-off extracts them (flow/extract.tcl)
 SPEF_OF = $(PARASITICS)/final_$(1).spef
 
-.PHONY: handoff handoff-checks handoff-checks-faults check-handoff-lef check-handoff-lef-fault \
+.PHONY: views handoff-checks handoff-checks-faults check-handoff-lef check-handoff-lef-fault \
 	check-handoff-liberty check-handoff-liberty-fault check-handoff-sdc check-handoff-sdc-fault \
 	check-handoff-pin-order check-handoff-pin-order-fault check-handoff-spef check-handoff-spef-fault \
 	check-tap-table check-tap-table-fault
 
-handoff: $(BUILD)/final.gds $(PARASITICS)/final_slow.spef
+views: $(BUILD)/final.gds $(PARASITICS)/final_slow.spef
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(BUILD)/final.gds $(HANDOFF)/$(TOP).gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/$(TOP).v

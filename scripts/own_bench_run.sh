@@ -12,10 +12,10 @@ mkdir -p "$dir"
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "-y rtl" "+libext+.sv" "+incdir+tb"
-  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'
+  python3 -c 'import json, os; d = json.load(open(os.environ.get("DESIGN_JSON", "design.json"))); print("\n".join(d["files"] + d["bench"]["files"]))'
   echo tests/own/own_fill_monitor.sv
 } > "$dir/files.f"
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(python3 -c 'import json, os; print(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["clocks"][0]["period_ns"])')
 runs=("workload" "rotated" "geometry +seed=8" "random +seed=10")
 for run in "${runs[@]}"; do
   read -r test seed <<< "$run"

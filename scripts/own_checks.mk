@@ -18,7 +18,8 @@ OWN_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 OWN_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 comma := ,
-OWN_ENV = OWN_SIMULATOR=$(OWN_SIMULATOR) LIBERTY=$(OWN_LIBERTY)
+OWN_DESIGN_JSON ?= design.json
+OWN_ENV = OWN_SIMULATOR=$(OWN_SIMULATOR) LIBERTY=$(OWN_LIBERTY) DESIGN_JSON=$(OWN_DESIGN_JSON)
 
 # The -fault twins succeed only when the check fails, and fails on the fault:
 # its output must show the given words.

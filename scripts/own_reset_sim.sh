@@ -24,10 +24,10 @@ for design in "$@"; do
   printf '%s\n' "${models[@]}" > "$files"
   case $design in
     rtl|rtl-fault)
-      rtl_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+      rtl_files=$(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]))')
       if [ "$design" = rtl-fault ]; then
         tests/own/own_reset_fault.sh rtl/axi_rd.sv "$dir/fault/axi_rd.sv"
-        rtl_files=$(sed "s|^rtl/axi_rd.sv$|$dir/fault/axi_rd.sv|" <<< "$rtl_files")
+        rtl_files=$(sed "s|^.*rtl/axi_rd.sv$|$dir/fault/axi_rd.sv|" <<< "$rtl_files")
       fi
       printf '%s\n' "-y rtl" "+libext+.sv" "$rtl_files" >> "$files"
       ;;
