@@ -1,10 +1,3 @@
-# DECKS
-# The kit's extra rules took two hours of the first whole run (R5), where they
-# passed; a release of this size leaves them out as well, so the later whole
-# runs do too.
-[decks]
-extra_rules = false
-
 # MODES
 [[mode]]
 name = "func"

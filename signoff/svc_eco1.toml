@@ -10,6 +10,12 @@ synth = "build/svc_eco1/synth/svc_top.v"
 def = "build/svc_eco1/final.def"
 gds = "build/svc_eco1/final.gds"
 
+# DECKS
+# As for the release, the whole run leaves the kit's extra rules out; the
+# variant svc_eco1_drc runs them on the same GDS.
+[decks]
+extra_rules = false
+
 # FROZEN
 # Against the routed database of release 1.0. Filler cells around the new
 # cells are taken out and placed again, so fillers may differ.

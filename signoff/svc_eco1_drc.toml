@@ -1,0 +1,12 @@
+include = ["signoff/svc_eco1.limits.toml", "signoff/svc_power.toml", "signoff/svc_checks.toml"]
+design = "build/svc_eco1/design.json"
+
+# The kit's main and extra DRC rules on the ECO's GDS, run alone with --only
+# drc, since a whole run of this size leaves the extra rules out.
+[files]
+synth = "build/svc_eco1/synth/svc_top.v"
+def = "build/svc_eco1/final.def"
+gds = "build/svc_eco1/final.gds"
+
+[decks]
+extra_rules = true
