@@ -134,13 +134,12 @@ Not checked
 Clock figures for the integration notes
 ---------------------------------------
 
-The insertion delays of the integration notes are the means and ranges of
-the register arrivals in sign-off's clock report of R10. The macro clock
-lead was measured on the final database in a session with sign-off's SPEF of
-each corner, outside the committed scripts: the 20 macros' ``A_CLK`` arrive
-0.708 ns (slow), 0.409 ns (typical) and 0.242 ns (fast) before the registers'
-mean, against the flow's ``MACRO_CLOCK_LEAD`` of 0.8 ns. The own skew check
-(``make own-skew``) read 0.600 ns for the same lead on R10, because its
+The insertion delays and the macro clock lead of the integration notes were
+measured on R22's database at the slow, typical and fast corner, one corner
+to a session, with ``make own-clock-corners`` (Clocks section of the notes:
+a lead of 0.738, 0.441 and 0.275 ns). On R10 the lead had been measured
+outside the committed scripts at 0.708, 0.409 and 0.242 ns. The own skew
+check (``make own-skew``) read 0.600 ns for the same lead on R10, because its
 extraction did not reach its timer and it timed without wires; its skew
 figure of 0.298 ns was wire-less for the same reason. It now reads the slow
 corner's SPEF of ``flow/extract.tcl``.
