@@ -127,3 +127,10 @@ handoff: $(ECO_BUILD)/final_timing.txt
 
 eco-own-checks:
 	$(ECO_MAKE) -k own-checks handoff-checks own-checks-faults handoff-checks-faults
+
+# PICTURE OF THE CHANGE
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final.gds flow/eco_image.py
+	$(PYTHON_EXE) flow/eco_image.py $(ECO_BUILD)/final.def $(ECO_PATCH) eco1_ $(ECO_BUILD)/eco.png \
+	$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
