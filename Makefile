@@ -334,3 +334,6 @@ include scripts/pictures.mk
 
 # ECO
 include scripts/eco.mk
+
+# BENCH RUNS
+include scripts/bench.mk
