@@ -125,8 +125,9 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DIE_MK=$(DIE_MK) OWN_
 handoff: $(ECO_BUILD)/final_timing.txt
 	$(ECO_MAKE) views
 
+ECO_OWN_CHECKS ?= own-checks handoff-checks own-checks-faults handoff-checks-faults
 eco-own-checks:
-	$(ECO_MAKE) -k own-checks handoff-checks own-checks-faults handoff-checks-faults
+	$(ECO_MAKE) -k $(ECO_OWN_CHECKS)
 
 # PICTURE OF THE CHANGE
 .PHONY: eco-picture
