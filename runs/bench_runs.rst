@@ -3,7 +3,7 @@ Bench runs in four states and from random start states
 
 The self-checking testbench has twelve runs (the ``plusargs`` of the design
 description's bench). We ran all twelve in the simulator on the frozen RTL of
-release 1.1 and on the ECO 1 copy of the sources, once in four states and
+release 1.0 and on the ECO 1 copy of the sources, once in four states and
 once for each of three random start states. The ECO copy is the one that
 ``make eco-sources`` writes under ``build/svc_eco1/sources``.
 
@@ -33,8 +33,11 @@ simulator's own seed, and seeds 1 and 2 gave different values.
 Results
 -------
 
-All runs were made on 2026-12-24 from commit c843643 with the scripts that
-this record is committed with. Each cell gives the result of one run.
+All runs were made on 2026-12-24 with the scripts that this record is
+committed with, the frozen RTL's at commit c843643 and the ECO's after the
+sweep fix below was added to the ECO's patches. Each cell gives the result of
+one run. Before that fix the ECO copy failed ``apb`` alone, in four states
+and from each seed, as the frozen RTL does.
 
 ================== ============ ============= ============ =============
 run                frozen RTL,  frozen RTL,   ECO 1,       ECO 1,
@@ -45,7 +48,7 @@ workload           fail (rows)  pass          pass         pass
 rotated            fail (rows)  pass          pass         pass
 mbist seed 2       pass         pass          pass         pass
 tap seed 3         pass         pass          pass         pass
-apb seed 4         fail (rows,  fail (W1C)    fail (W1C)   fail (W1C)
+apb seed 4         fail (rows,  fail (W1C)    pass         pass
                    W1C)
 resets seed 5      fail (rows)  pass          pass         pass
 reset_sweep seed 6 fail (rows)  pass          pass         pass
@@ -55,7 +58,7 @@ order seed 9       fail (rows)  pass          pass         pass
 random seed 10     pass         pass          pass         pass
 random seed 11,    pass         pass          pass         pass
 8 frames
-**runs failed**    **8 of 12**  **1 of 12**   **1 of 12**  **1 of 12**
+**runs failed**    **8 of 12**  **1 of 12**   **0 of 12**  **0 of 12**
                                 each seed                  each seed
 ================== ============ ============= ============ =============
 
@@ -95,20 +98,26 @@ states the rows then pass in every run.
 The ``apb`` run
 ---------------
 
-The ``apb`` run fails on both designs in every mode with::
+Before the fix the ``apb`` run failed on both designs in every mode with::
 
     W1C sweep: DONE kept 0 times, cleared after setting 14 times
     BENCH FAIL W1C sweep did not straddle the setting of DONE
 
-The sweep writes the W1C of DONE at 14 offsets after the last write of a
-frame, and none of them meets the setting of DONE. On the frozen RTL the
-line is hidden behind the unknown rows. The first frame of that run ends at
-core cycle 6,977 here. The sign-off's bench run of the ECO sources, in
-another simulator, ends it at cycle 4,881 and reads "kept 3 times, cleared
-after setting 11 times", so it passes there. The sweep's window depends on
-the simulator's timing of the run. We did not change the testbench, and the
-run stays a listed miss of both targets. The ECO copy therefore does not
-pass whole in four states, against what we expected.
+The sweep writes the W1C of DONE at 14 offsets, half a ``pclk`` apart, and
+must see the write win before DONE is set and lose when both meet. It
+counted from the last write response of the frame. DONE is set about 3.4
+``pclk`` cycles after that response (last B at 74,423 ns, DONE set at
+74,490 ns in the first sweep frame), while the earliest write of the sweep
+took effect at 74,510 ns, so no offset came before the set. In sign-off's
+simulator the run passed (kept 3 times, cleared 11 times), since its frames
+end at other phases of ``pclk`` against ``clk``. The sweep now counts from
+the moment the last row's data has been seen, ahead of the write response
+(``eco/tb_w1c_sweep.patch``, part of ECO 1's bench). The run then passes in
+both simulators: kept 4 times and cleared 10 times here, kept 6 and cleared
+8 times in sign-off's bench check (``signoff run signoff/svc_eco1.toml
+--only design,bench``). The frozen bench keeps the old sweep, so the frozen
+RTL still fails ``apb`` in these targets; release 1.0's own sign-off bench
+passes it.
 
 Fault cases
 -----------
@@ -161,4 +170,3 @@ Not checked
   as the testbench applies them. Whether each reset at its minimum length
   clears every state that a random start leaves was not assessed beyond the
   twelve runs.
-- The ``apb`` run's W1C sweep was not investigated beyond the logs above.
