@@ -274,7 +274,7 @@ equivalence: $(EQUIVALENCE_NETLIST)
 
 # CONTINUOUS INTEGRATION
 # Sign-off of the sources with coverage and mutants, of the ECO's patched
-# sources, the flow at full size
+# sources with its bench runs in four states, the flow at full size
 # through detailed routing and GDS, the early sign-off of the placed layout,
 # equivalence of the routed netlist, the floorplan and routing checks with
 # their fault cases, and sign-off's slack and electrical checks on the routed
@@ -286,6 +286,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_sources
 	$(MAKE) eco-sources
 	signoff run signoff/$(ECO).toml --only lock,design,bench --out build/signoff/ci_$(ECO)_sources
+	$(MAKE) bench-four-state bench-four-state-fault DESIGN_JSON=$(ECO_DESIGN)
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/final.v

@@ -126,8 +126,12 @@ handoff: $(ECO_BUILD)/final_timing.txt
 	$(ECO_MAKE) views
 
 ECO_OWN_CHECKS ?= own-checks handoff-checks own-checks-faults handoff-checks-faults
+ECO_BENCH_CHECKS ?= bench-four-state bench-random-start bench-four-state-fault bench-random-start-fault
 eco-own-checks:
-	$(ECO_MAKE) -k $(ECO_OWN_CHECKS)
+	status=0; \
+	$(ECO_MAKE) -k $(ECO_OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_BENCH_CHECKS) DESIGN_JSON=$(ECO_DESIGN) || status=1; \
+	exit $$status
 
 # PICTURE OF THE CHANGE
 .PHONY: eco-picture
