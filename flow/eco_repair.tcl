@@ -1,7 +1,7 @@
-# Timing repair after the functional ECO, on the parasitics that sign-off
-# extracts, with the margins of the release's own ECO. Every cell of the
-# release is locked, so that repair may add and size only new cells and
-# buffer nets, and no old cell moves. Environment: ECO_INPUT, ECO_SPEF,
+# Repair of limits and timing after the functional ECO, on the parasitics
+# that sign-off extracts, with the timing margins of the release's own ECO.
+# Every cell of the release is locked and untouchable, so that repair may add
+# and size only new cells and buffer nets, and no old cell moves. Environment: ECO_INPUT, ECO_SPEF,
 # ECO_OUTPUT, CORNERS.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
@@ -17,7 +17,9 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # HELD CELLS
-# The ECO's own cells carry its prefix; all others belong to the release.
+# Fillers come out first, so that new cells find room. The ECO's own cells
+# carry its prefix; all others belong to the release.
+remove_fillers
 set held {}
 foreach inst [$block getInsts] {
   if {[string match eco1_* [$inst getName]]} continue
@@ -31,9 +33,13 @@ foreach inst $held {
 }
 
 # REPAIR
-remove_fillers
 global_route -start_incremental
+# The cones' edge nets gain loads. The release's own repair left the blend
+# flag's register at the library's fanout limit of 8, and the ECO's new load
+# made it 9 (E1), so limits are repaired first, without margins, since the
+# release's nets meet them with margin already.
 if {"slow" in $::env(CORNERS)} {
+  repair_design -slew_margin 0 -cap_margin 0
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 }
 if {"fast" in $::env(CORNERS)} {

@@ -17,17 +17,14 @@ gds = "build/svc_eco1/final.gds"
 extra_rules = false
 
 # FROZEN
-# Against the routed database of release 1.0. Filler cells around the new
-# cells are taken out and placed again, so fillers may differ.
+# Against the routed database of release 1.0.
 [frozen]
 start = "build/svc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "filler cells are removed before the new cells are legalised and placed again after routing, so those beside the new cells change"
 
 # CHANGE
 # The patch adds 55 cells (48 AND gates and 7 buffers on the blend flag) and
-# touches 104 nets; repair may add a few buffers more.
+# touches 104 nets; repair of limits and timing may add a few buffers more.
 [[goal]]
 figure = "cells_added"
 max = 70
