@@ -205,7 +205,7 @@ A fail bit is 1 for a macro that failed. After a TAP reset the fail bits read al
 Hand-off views
 --------------
 
-``make handoff`` writes the views below from the routed database, and ``make handoff-checks`` checks them as described in the run record Hand-off views.
+``make handoff`` writes the views below from the routed database of the ECO, into ``build/svc_eco1/handoff`` (``make views`` writes those of release 1.0, into ``build/svc/handoff``), and ``make handoff-checks`` checks them as described in the run record Hand-off views.
 
 ============================ ==============================================================
 view                         content

@@ -1,0 +1,180 @@
+ECO 1: known write data for the first block after reset
+=======================================================
+
+Release 1.0 writes the first rows of block 0 as unknown data in four-state
+simulation, while every two-state run passes. ECO 1 removes the unknown at its
+source and goes into the routed database of release 1.0 as a functional ECO.
+The run E1 below built it on the database of R23 (clean clone of ec38c7f,
+whose layout equals R22's) with the scripts of this change.
+
+Diagnosis
+---------
+
+We traced the unknown back from the W channel in a four-state run of the
+``workload`` test on the frozen RTL, with probes bound into the testbench
+(not committed). The first W beat of block 0 carries 128 unknown bits at
+9,592 ns. The whole output row is unknown when ``seam_blend`` hands it to the
+write manager, and so is every ``mix_sum`` of the block. Going upstream:
+
+================================================= ========= ==================================================
+signal                                            first X   value there
+================================================= ========= ==================================================
+``g_engine[1].u_engine.read_word`` (window words) 9,373 ns  all X, ``read_used`` = 0
+``g_engine[1].u_engine.taps``                     9,381 ns  all X, ``tap_used`` = 0
+``pix_y[1]`` (second engine's output)             9,404 ns  all X
+``u_seam_blend.delay_pixels[..][1]`` (B)          9,435 ns  all X, ``blend`` = 0, ``weight`` = 0
+``u_seam_blend.mix_sum``                          9,443 ns  all X
+================================================= ========= ==================================================
+
+Block 0 of the workload has one part, so only camera A's engine is used.
+Engine 1 still runs every group through its pipeline with ``grp_used`` low and
+reads its window macros at the group's addresses. No fill has written those
+words since reset, so the kit's SRAM model returns X. The blender computes
+``256 A + 128 + (B - A) w`` with ``w`` from ``seam_weight``, which clamps to 0
+when the group's ``blend`` flag is low. In four states ``X * 0`` is X, so the
+unknown B reaches every pixel of the block. Later blocks read words that
+earlier parts of engine 1 have filled, which is why only block 0 (and any
+block before engine 1's first fill of those words) shows it. The testbench's
+memory stores the unknown bytes as 0 and reports the first mismatch of each
+row (``row N pair 0 ... got 00 00 00 00``).
+
+In silicon an unwritten SRAM word reads as some definite value, and the
+weight register holds exactly 0 (not an unknown), so the sum is ``256 A +
+128`` and the pixel is A. We therefore expect no part to write a wrong pixel
+in any block or frame from this cause. A two-state run that starts every
+register without reset and every macro word at random values tests that
+expectation on the 1.0 RTL (``runs/bench_runs.rst``).
+
+Change
+------
+
+The blender's input stage takes the second camera's pixels only for a group
+whose ``blend`` flag is set, and 0 otherwise (``eco/seam_blend_second_camera.patch``).
+This changes the next state of 48 registers, ``u_seam_blend.in_pixels[48]``
+to ``[95]`` (Y, U and V of both pixels of camera B), and nothing else. The
+specification's Seam blend section states what the first block after a reset
+writes. The frozen RTL and the release's flow scripts are unchanged, so
+``make`` still rebuilds the 1.0 database. ``make eco-sources`` applies the
+patch to a copy in ``build/svc_eco1/sources``.
+
+In four states the workload, rotated, geometry, random (seeds 10 and 11),
+order, resets and axi runs of the testbench then pass on the patched copy,
+where the frozen RTL fails the workload with eight unknown rows. All twelve
+runs in four states and from random starts are recorded in
+``runs/bench_runs.rst``.
+
+ECO stage
+---------
+
+``scripts/eco.mk`` runs the stage on the release's last routed database
+(the flow's ``5_4_eco``), in ``build/svc_eco1``:
+
+1. Synthesis of the patched copy with the release's script (146,913 cells;
+   registers keep their names).
+2. ``scripts/eco_cones.py`` traces the fan-in cone of each changed register
+   (``eco/svc_eco1.registers``) in that netlist back to register and macro
+   outputs and ports, and writes it as a patch: 55 cells (48 ``and2_1`` and
+   7 ``buf_2`` on the ``blend`` flag), 55 new nets and 49 nets at the cones'
+   edge, found in the database by the name of the register that drives them.
+3. ``flow/eco_functional.tcl`` on the routed database: fillers out, new cells
+   and nets with the prefix ``eco1_``, the registers' D pins moved to the new
+   nets, dead gates swept (none), every old cell locked while the new ones are
+   legalised, the 104 touched nets' wires destroyed and routed incrementally,
+   fillers back.
+4. ``flow/eco_repair.tcl``: extraction as sign-off does it, then setup and
+   hold repair with the margins of the release's own ECO (0.05 ns), every old
+   cell locked and untouchable.
+5. Final report, GDS, extraction and routed timing per mode and corner, and
+   the hand-off views, with the release's targets on the ECO's folder.
+
+No new flop is added, so the scan chains and their description keep their
+order and lengths.
+
+E1 (the stage as first committed, on R23's database, 24 December 2026) and
+E2 (the same after the repair fix below):
+
+================================== ================ =================
+figure                             release 1.0      ECO 1 (E1)
+================================== ================ =================
+cells added                        --               55 (E2: 56)
+cells removed                      --               0
+old cells moved                    --               0
+nets routed again                  --               104
+largest legalisation move          --               96.9 um (4 cells over 12 rows)
+router DRC after the ECO           0                0 (2 antenna jumpers)
+setup, both corners, sign-off RC   +0.072 ns        +0.072 ns
+hold, both corners, sign-off RC    +0.053 ns        +0.053 ns
+repair                             --               none (E2: one
+                                                    fanout buffer)
+================================== ================ =================
+
+Setup and hold are the repair script's figures on the parasitics of the
+functional ECO, extracted as sign-off extracts them; the worst paths are the
+release's own and do not pass through the new cells. The legaliser put four
+new cells up to 96.9 um from the mean of their old neighbours, since the rows
+around the blender's input registers are full. ``doc/images/eco1.png``
+(``make eco-picture``) shows the change: new cells in red, changed registers
+in blue and the registers at the cones' edge in green; on the right the
+changed registers and the cells around them at their own size.
+
+.. image:: ../doc/images/eco1.png
+
+Sign-off of E1 and the repair fix
+---------------------------------
+
+``signoff run signoff/svc_eco1.toml`` on E1 ran every check but ``drc``,
+which the extra-rule run below covers (folder ``build/signoff/svc_eco1``;
+the lock check had nothing to compare in that checkout). Two checks failed:
+
+- ``electrical``, 25 of 37 items: ``g_engine[0].u_engine.filter_tag[61]$_DFF_P_/Q``,
+  the blend flag that feeds the patch's buffers, drove 9 pins against the
+  library's fanout limit of 8, in every mode and corner. The release's own
+  repair had left that register at 8 loads, and the patch adds one. The repair
+  round only repaired timing. It now repairs limits first, without margins
+  (``flow/eco_repair.tcl``), and in E2 inserted one ``buf_2``
+  (``fanout58800``) on that net.
+- ``frozen``: the ``except`` entry for filler cells matched no change, which
+  sign-off counts as a fault of the configuration. Filler cells are not
+  compared, so the entry was removed.
+
+All other checks that E1's run had finished when this record was written
+passed: design, size, bench (17 of 17), placement, structure, antenna, grid,
+equiv (6 of 6, scan_en held at 0), mutants, gatesim (24 of 24), crossings
+(17 of 17), macros, power, parasitics, slack (78 of 78), corners and coverage.
+E1_REST
+
+E2 was built from E1's functional stage with the changed repair script
+(``make handoff``, which also writes E2's views) and checked with
+``signoff run signoff/svc_eco1.toml --only
+frozen,goals,electrical,slack,placement,structure,antenna,equiv,parasitics,corners,routing``
+(folder ``build/signoff/svc_eco1_e2``): E2_RESULTS
+
+The routed timing of E2 in every mode and corner, on sign-off's parasitics
+(``make eco-routed-timing``), equals the release's to the picosecond: setup
++0.0722 ns in ``func`` and ``mbist`` at the slow corner, hold +0.0527 ns at
+the fast corner in every mode.
+
+Extra DRC rules
+---------------
+
+DRC_RESULT
+
+Own checks on E1
+----------------
+
+``make eco-own-checks ECO_OWN_CHECKS="own-scan-sim own-mbist-sim
+own-reset-sim own-utilization own-skew own-hold-buffers own-scan-chains"``
+on E1 passed every check: scan shift through all 16 chains of the final netlist, MBIST through the TAP with every injected fault caught in its own fail bit, every control output known after reset in the patched RTL and both netlists, starting utilization 62.0%, core-domain skew 0.261 ns, hold buffers 0.55% (17,141 um2), chains of 1,766 to 1,767 flops with stitching 2.58%. The bench runs in four states and from
+three random starts on the patched sources passed 12 of 12 each
+(``runs/bench_runs.rst``). The view checks and the bench-figure check need
+sign-off's output of the same database and were not run on E1 or E2.
+
+Not done
+--------
+
+- ``make signoff`` from a clean checkout, which builds release 1.0 and ECO 1
+  and runs both whole sign-offs and every own check, has not been run. The
+  figures above come from runs on R23's build, with the scripts of this
+  change copied into that checkout.
+- E2 has not had a whole sign-off; only the checks listed above.
+- No release run of ``svc_eco1`` and no tag ``v1.1``.

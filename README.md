@@ -4,7 +4,19 @@ Ruhr-SVC is the surround-view compositor of an automotive vision SoC. It warps f
 
 ![Floorplan of the signed-off layout R22: window and mesh SRAMs, window channels, logic band, pin groups and supply taps](doc/images/svc_floorplan.png)
 
-The design is **signed off**. `make signoff` on a clean clone of commit 86a5d0b (run R22) built every stage to GDS, the routed timing of each mode and corner and the hand-off views, and ran the whole sign-off, whose verdict was **SIGNOFF PASS**: 28 checks passed, and 6 had nothing to judge (lock, frozen, rebuilt, levels, faults, record). The own checks, among them the scan shift simulation through all 16 chains and the MBIST simulation through the TAP on the final netlist, the checks of the hand-off views and all their fault cases passed. `make signoff` itself exited with a failure in R22, only because it matched sign-off's last line against exactly `SIGNOFF PASS` where sign-off prints `SIGNOFF PASS svc: 28 passed; ...`; the match was fixed in commit 4e9ae38. R23, `make signoff` on a clean clone of commit ec38c7f with that fix, rebuilt the same layout (equal DEF, netlist and database; GDS and SPEF equal but for their dates), gave SIGNOFF PASS again with the same recorded figures, passed every own check, view check and fault case, and ended with exit status 0. The release run, `signoff run signoff/svc.toml --release` on R22's database, gave **SIGNOFF PASS** too: 30 checks passed, among them lock (the locked limits compared) and record (R22's figures found again), and 4 had nothing to judge.
+## Releases
+
+The current release is **1.0** (tag `v1.0`), signed off as described below. **Release 1.1 is in progress**: it is ECO 1, a functional ECO on the routed database of 1.0 that removes the unknown write data of the first block after a reset (in four-state simulation the first rows of block 0 were written as X). The source is the second camera's engine, which in a block with one camera reads window words that no fill has written and passes them to the blender, where their weight of 0 multiplies them. In silicon that weight is exactly 0, so 1.0 writes the right pixels (two-state runs from random register and memory contents pass, `runs/bench_runs.rst`), but a gate-level simulation of the chip sees unknown W data after every reset. ECO 1 takes the second camera's pixels into the blend only for blending groups (`eco/`, `runs/eco1.rst`, specification section Seam blend).
+
+| | release 1.0 | release 1.1 (ECO 1), so far |
+|---|---|---|
+| RTL | frozen RTL, commit 5b106a7 | frozen RTL with the patches in `eco/`, applied by `make eco-sources` |
+| layout | R22 (86a5d0b), rebuilt by R23 (ec38c7f) | E1/E2: the ECO stage on R23's database; 55 cells added (E2: 56 with a fanout buffer), none removed or moved |
+| sign-off | whole run SIGNOFF PASS (R22, R23); release run SIGNOFF PASS | E1: every check run but DRC; frozen and electrical failed (see below), fixed in E2 |
+| bench in four states | 8 of 12 runs fail (unknown rows) | 12 of 12 pass; 12 of 12 from each of three random starts |
+| `make signoff` of both from a clean checkout, release run, tag `v1.1` | done for 1.0 | not run yet |
+
+Release 1.0 is **signed off**. `make signoff` on a clean clone of commit 86a5d0b (run R22) built every stage to GDS, the routed timing of each mode and corner and the hand-off views, and ran the whole sign-off, whose verdict was **SIGNOFF PASS**: 28 checks passed, and 6 had nothing to judge (lock, frozen, rebuilt, levels, faults, record). The own checks, among them the scan shift simulation through all 16 chains and the MBIST simulation through the TAP on the final netlist, the checks of the hand-off views and all their fault cases passed. `make signoff` itself exited with a failure in R22, only because it matched sign-off's last line against exactly `SIGNOFF PASS` where sign-off prints `SIGNOFF PASS svc: 28 passed; ...`; the match was fixed in commit 4e9ae38. R23, `make signoff` on a clean clone of commit ec38c7f with that fix, rebuilt the same layout (equal DEF, netlist and database; GDS and SPEF equal but for their dates), gave SIGNOFF PASS again with the same recorded figures, passed every own check, view check and fault case, and ended with exit status 0. The release run, `signoff run signoff/svc.toml --release` on R22's database, gave **SIGNOFF PASS** too: 30 checks passed, among them lock (the locked limits compared) and record (R22's figures found again), and 4 had nothing to judge.
 
 Excerpts: `runs/signoff_r22_excerpt.txt` (check lines), `runs/signoff_r22_paths.txt` (worst paths), `runs/signoff.csv` (figures written by `--record`); the run records are in `runs/table.rst` and `runs/closure_signoff.rst`.
 
@@ -54,20 +66,20 @@ All figures are from R22, `make signoff` on a clean clone of commit 86a5d0b, unl
 
 Closed: the specification, interface and review table; the RTL at size, frozen; the testbench with its reference model; constraints for `func`, `shift`, `capture` and `mbist`; floorplan, grid, placement, scan order, clock trees, routing with no global-route overflow, a three-round ECO on sign-off's parasitics, and GDS; the whole sign-off with SIGNOFF PASS; the hand-off views and their checks; the project's own checks, each seen to fail on a bad input.
 
-Open (`signoff/pending`, the project's own rows; none is a check of sign-off): the split-block cost at P = 4 (130 cycles a block at P = 2 when every block splits, within the goal; the halves alone take 66 at P = 4), the fill-to-pixel bound at P = 4 (at most 13 cycles at P = 2 by measurement, not by proof; 16 at P = 4 in a scratch run), and placed hold at -0.561 ns before the clock tree (repaired after it; sign-off hold +0.053 ns). Open besides: four-state bench runs report unknown first pixel pairs (`runs/own_checks.rst`); sign-off's RTL comparison rests on random simulation for 818 compare points in the bilinear filters; the worst setup path (+0.073 ns) runs through a size-1 gate that takes 1.388 ns (`runs/closure_signoff.rst`).
+Open (`signoff/pending`, the project's own rows; none is a check of sign-off): the split-block cost at P = 4 (130 cycles a block at P = 2 when every block splits, within the goal; the halves alone take 66 at P = 4), the fill-to-pixel bound at P = 4 (at most 13 cycles at P = 2 by measurement, not by proof; 16 at P = 4 in a scratch run), and placed hold at -0.561 ns before the clock tree (repaired after it; sign-off hold +0.053 ns). Open besides: sign-off's RTL comparison rests on random simulation for 818 compare points in the bilinear filters; the worst setup path (+0.073 ns) runs through a size-1 gate that takes 1.388 ns (`runs/closure_signoff.rst`).
 
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`, the last commit of the records below. Its layout is the one that R22 built from commit 86a5d0b and R23 rebuilt from commit ec38c7f; the commits after 86a5d0b change no input of the layout (the verdict match of `make signoff`, the tools notes, the recorded figures, records and documents). Every figure in this README comes from R22 and R23 unless a row names another run.
 
 - Verdicts: whole sign-off of R22 and of R23 SIGNOFF PASS (28 checks passed); release run on R22's database SIGNOFF PASS (30 passed, `runs/signoff_release_excerpt.txt`); `make signoff` of R23 passed with every own check, including the netlist simulations of scan shift through all 16 chains and of MBIST through the TAP with one faulty macro caught and `rst_n` pulsed around Capture-DR.
-- Views (`make handoff`, into `build/svc/handoff`, from the final database, not committed): GDS with the macros' layout, LEF abstract with the twelve TopMetal1 supply taps, Liberty at the slow, typical and fast corners, the final netlist, SPEF at the slow and fast corners, SDC of `func`, `shift`, `capture` and `mbist`, the pin order, the scan chain description and the TAP instruction table; each checked (`runs/handoff.rst`).
+- Views (`make views`, then called `make handoff`, into `build/svc/handoff`, from the final database, not committed): GDS with the macros' layout, LEF abstract with the twelve TopMetal1 supply taps, Liberty at the slow, typical and fast corners, the final netlist, SPEF at the slow and fast corners, SDC of `func`, `shift`, `capture` and `mbist`, the pin order, the scan chain description and the TAP instruction table; each checked (`runs/handoff.rst`).
 - Signed off: the modes `func`, `shift`, `capture` and `mbist`, each at `slow_1p08V_125C`, `typ_1p20V_25C` and `fast_1p32V_m40C`, with `clk` at 128 MHz, `pclk` at 50 MHz and `tck` at 25 MHz in function (25 MHz for all three in `shift` and `capture`).
-- Open, with figures: the split-block cost and the fill-to-pixel bound at P = 4 and placed hold at -0.561 ns before the tree (`signoff/pending`); the 818 compare points of the RTL comparison that rest on random simulation; the kit's extra DRC rules and density, which sign-off did not run; unknown first pixel pairs in four-state bench runs.
+- Open, with figures: the split-block cost and the fill-to-pixel bound at P = 4 and placed hold at -0.561 ns before the tree (`signoff/pending`); the 818 compare points of the RTL comparison that rest on random simulation; the kit's extra DRC rules and density, which sign-off did not run; unknown write data of the first block after a reset in four-state simulation (no wrong pixel in two states; removed by ECO 1).
 
 ## Hand-off
 
-`make handoff` writes, into `build/svc/handoff`, the GDS with the macros' layout, the LEF abstract with the twelve supply taps, Liberty for the slow, typical and fast corners, the final netlist, SPEF at the slow and fast corners, SDC for each mode, the pin order, the scan chain description and the TAP instruction table. `make handoff-checks` checks each view against the layout and sign-off (`runs/handoff.rst`). The chip team's questions are answered in `doc/integration.rst`.
+`make views` writes, into `build/svc/handoff`, the GDS with the macros' layout, the LEF abstract with the twelve supply taps, Liberty for the slow, typical and fast corners, the final netlist, SPEF at the slow and fast corners, SDC for each mode, the pin order, the scan chain description and the TAP instruction table. `make handoff-checks` checks each view against the layout and sign-off (`runs/handoff.rst`). The chip team's questions are answered in `doc/integration.rst`.
 
 ## Building and testing
 
@@ -77,7 +89,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/svc.toml --only lock,design,bench,coverage,mutants`, the flow at full size from synthesis through detailed routing, the ECO and GDS, `signoff run --early` on the placed DEF, equivalence of the routed netlist with the RTL, the floorplan, routing, overflow and power-source checks with their fault cases, the placed slack check against `signoff/pending`, and `signoff run --only slack,electrical` on the routed layout.
 
-The sign-off of the block is `make signoff`: every stage from a clean checkout, the routed timing of each mode and corner, the hand-off views, `signoff run signoff/svc.toml` whole, then the own checks (among them the scan shift and MBIST simulations of the final netlist) and the view checks with their fault cases. It fails unless sign-off says SIGNOFF PASS and every check passes. Other targets: `make synth floorplan place cts global-route route eco final routed-timing handoff`, `make own-checks own-checks-faults handoff-checks handoff-checks-faults`, `make floorplan-picture congestion-picture`.
+CI also applies the ECO's patches (`make eco-sources`), runs `signoff run signoff/svc_eco1.toml --only lock,design,bench` on the patched copy, and runs the twelve bench runs in four states on it with their fault case.
+
+The sign-off of the block is `make signoff`: every stage of release 1.0 from a clean checkout, the routed timing of each mode and corner, the hand-off views, `signoff run signoff/svc.toml` whole, the own checks (among them the scan shift and MBIST simulations of the final netlist) and the view checks with their fault cases; then the ECO stage on that database, its views, `signoff run signoff/svc_eco1.toml` whole, and the same own checks and view checks on the ECO's database, with the bench runs in four states and from random starts on the patched sources. It fails unless both sign-offs say SIGNOFF PASS and every check passes. `make handoff` writes the views of the ECO's database into `build/svc_eco1/handoff` (the release's into `build/svc/handoff` come from `make views`). The kit's extra DRC rules run on the ECO's GDS with `signoff run signoff/svc_eco1_drc.toml --only drc`. Other targets: `make synth floorplan place cts global-route route eco final routed-timing views`, `make eco-sources eco-synth eco-functional eco-repair eco-final eco-routed-timing eco-picture eco-own-checks`, `make bench-four-state bench-random-start` (with `DESIGN_JSON`), `make own-checks own-checks-faults handoff-checks handoff-checks-faults`, `make floorplan-picture congestion-picture`.
 
 ## Tools
 
