@@ -137,17 +137,41 @@ the lock check had nothing to compare in that checkout). Two checks failed:
   sign-off counts as a fault of the configuration. Filler cells are not
   compared, so the entry was removed.
 
-All other checks that E1's run had finished when this record was written
-passed: design, size, bench (17 of 17), placement, structure, antenna, grid,
-equiv (6 of 6, scan_en held at 0), mutants, gatesim (24 of 24), crossings
-(17 of 17), macros, power, parasitics, slack (78 of 78), corners and coverage.
-E1_REST
+Every other check that E1's run finished passed: design, size, bench (17 of
+17), placement, structure, antenna, grid, equiv (6 of 6, scan_en held at 0),
+mutants, gatesim (24 of 24), crossings (17 of 17), macros, power,
+parasitics, slack (78 of 78), corners and coverage. The run gave no verdict:
+the kernel stopped it, out of memory, after 28 min 46 s, while the extra-rule
+DRC run below and the ECO's rebuild ran beside it. The checks rtl, lvs, ir,
+routing, clocks, sdc, constrained, exceptions, goals and record had not
+ended, so E1 has no figures from them. As with R20, a whole sign-off must run
+alone on this machine.
 
 E2 was built from E1's functional stage with the changed repair script
-(``make handoff``, which also writes E2's views) and checked with
-``signoff run signoff/svc_eco1.toml --only
-frozen,goals,electrical,slack,placement,structure,antenna,equiv,parasitics,corners,routing``
-(folder ``build/signoff/svc_eco1_e2``): E2_RESULTS
+(``make handoff``, which also writes E2's views). A first check run with
+placement, structure, antenna and equiv passed those four before the kernel
+stopped it out of memory beside the DRC run. The second,
+``signoff run signoff/svc_eco1.toml --only frozen,goals,electrical,slack``
+(folder ``build/signoff/svc_eco1_e2``), gave:
+
+=========== ========================================================================
+check       result on E2
+=========== ========================================================================
+frozen      pass, 6 of 6: ports, pins, pin order, outline, placement (no release
+            cell moved or removed) and clock tree
+electrical  pass, 37 of 37 (the blend flag's fanout is 8 again)
+slack       pass, 78 of 78: setup +0.073 ns, hold +0.053 ns, as release 1.0
+goals       FAIL, 3 of 8: ``nets_rerouted`` is 230 against the bound of 130
+=========== ========================================================================
+
+The ECO's own scripts touched 104 nets; sign-off counts 230 nets whose wires
+changed, since the detailed router also moves wires of neighbouring nets to
+make room. The bound of 130 was set from the script's count before any
+sign-off had measured the figure. It stays as it is and fails until the
+router is kept off the other nets (the closing notes on ECOs give a way:
+held nets as special wires in a scratch session) or a bound is derived from
+the routing itself. The other goal items had no figure in this partial
+run.
 
 The routed timing of E2 in every mode and corner, on sign-off's parasitics
 (``make eco-routed-timing``), equals the release's to the picosecond: setup
@@ -157,7 +181,13 @@ the fast corner in every mode.
 Extra DRC rules
 ---------------
 
-DRC_RESULT
+``signoff run signoff/svc_eco1_drc.toml --only drc`` (the kit's main and
+extra rules, ``build/signoff/svc_eco1_drc``) was started on E1's GDS at
+15:13 and was still running when this record was committed, about 90 min
+later, with four deck processes of 4 to 6 GB each; it has no result yet. An
+earlier start of the same run on release 1.0's GDS was stopped after 25 min
+to make room for the ECO's runs. So no run since R5 has passed the extra
+rules, and the item stays open.
 
 Own checks on E1
 ----------------

@@ -40,6 +40,8 @@ R20   make signoff     -0.402      -2.287   +0.050   147,440    41 / 41         
 R21   global route     +0.333      0        --       147,440    0 / 0             --    --
 R22   make signoff     +0.333      0        +0.053   147,440    0 / 0             0     4,242,428 final
 R23   make signoff     +0.333      0        +0.053   147,440    0 / 0             0     4,242,428 final
+E1    ECO 1 on R23     --          --       +0.053   146,913    --                0 *   --
+E2    ECO 1 on R23     --          --       +0.053   146,913    --                0 *   --
 ===== ================ =========== ======== ======== ========== ================= ===== ===========================
 
 Areas include the 20 macros (1,126,706 um2). WNS and TNS at global route are
@@ -71,6 +73,10 @@ Records:
 - ``own_checks.rst``: the project's own checks and their fault inputs.
 - ``closure.rst``: the first whole sign-off (on R5), R6 to R10 and the
   whole sign-off of R10.
+- ``eco1.rst``: E1 and E2, ECO 1 on R23's routed database (55 and 56 cells
+  added, none moved or removed; WNS and TNS are the release's, since the ECO
+  is not placed anew, and hold is the flow's routed figure on sign-off's
+  parasitics).
 - ``closure_signoff.rst``: R11 to R23, the ``make signoff`` runs R17, R20,
   R22 and R23 and the release run: the flow's timing on sign-off's parasitics,
   the global-route overflow and its fix, the hold buffers, the scan order
