@@ -34,7 +34,6 @@ report_worst_slack -min -digits 3
 # Each is the net of the register, macro or port that drives it in the new
 # netlist, found by that driver's name.
 remove_fillers
-global_route -start_incremental
 set touched_nets {}
 foreach edge $eco_edge_nets {
   lassign $edge name kind driver pin
@@ -183,19 +182,19 @@ foreach inst $locked {
 check_placement
 
 # ROUTING
-# Only the nets whose pins changed are routed again.
-set rerouted 0
+# Only the nets whose pins changed are routed again, with every other net's
+# wiring held (flow/eco_route_held.tcl).
+source $::env(PROJECT_DIR)/flow/eco_route_held.tcl
+set change_nets {}
 foreach net [lsort -unique $touched_nets] {
   if {[catch {$net getName}]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts $report "rerouted [$net getName]"
-  incr rerouted
+  lappend change_nets $net
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
+set routed [eco_route_held $change_nets $new_insts $::env(ECO_OUTPUT)]
+foreach name $routed {
+  puts $report "routed $name"
+}
+set rerouted [llength $routed]
 
 filler_placement $::env(FILL_CELLS)
 global_connect

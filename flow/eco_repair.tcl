@@ -32,6 +32,15 @@ foreach inst $held {
   $inst setPlacementStatus LOCKED
 }
 
+# Cells (master, place) and connections before repair, to find what repair
+# changes.
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+  set pins_before([$net getName]) [concat [$net getITerms] [$net getBTerms]]
+}
+
 # REPAIR
 global_route -start_incremental
 # The cones' edge nets gain loads. The release's own repair left the blend
@@ -52,8 +61,36 @@ foreach inst $held {
 check_placement
 
 # ROUTING
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
+# The nets that repair made or whose pins it changed are routed, with every
+# other net's wiring held (flow/eco_route_held.tcl).
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master_before($name)] ||
+      $master_before($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend changed_cells $inst
+  }
+}
+# A cell that was resized or moved needs its nets routed again.
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      set moved_net([$net getName]) 1
+    }
+  }
+}
+set changed_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![info exists pins_before($name)] || [info exists moved_net($name)] ||
+      $pins_before($name) ne [concat [$net getITerms] [$net getBTerms]]} {
+    lappend changed_nets $net
+  }
+}
+puts "repair changed [llength $changed_cells] cells and [llength $changed_nets] nets"
+source $::env(PROJECT_DIR)/flow/eco_route_held.tcl
+eco_route_held $changed_nets $changed_cells $::env(ECO_OUTPUT)
 
 filler_placement $::env(FILL_CELLS)
 global_connect

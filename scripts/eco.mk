@@ -46,7 +46,10 @@ $(ECO_PATCH): $(ECO_NETLIST) eco/$(ECO).registers scripts/eco_cones.py
 # has the layout of the release's, so that the hand-off views and the own
 # checks run on it unchanged.
 ECO_RESULTS := $(ECO_BUILD)/results/ihp-sg13g2/$(DESIGN)/base
-ECO_FLOW = $(FLOW) WORK_HOME=$(PROJECT_DIR)/$(ECO_BUILD)
+# A held wire within this distance (database units, 0.1 um) of a new cell's
+# pin is routed again with the change (flow/eco_route_held.tcl).
+ECO_HELD_MARGIN ?= 100
+ECO_FLOW = $(FLOW) WORK_HOME=$(PROJECT_DIR)/$(ECO_BUILD) ECO_HELD_MARGIN=$(ECO_HELD_MARGIN)
 
 .PHONY: eco-functional eco-repair eco-final eco-routed-timing
 eco-functional: $(ECO_BUILD)/functional.def

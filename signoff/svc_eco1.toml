@@ -25,6 +25,14 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # CHANGE
 # The patch adds 55 cells (48 AND gates and 7 buffers on the blend flag) and
 # touches 104 nets; repair of limits and timing may add a few buffers more.
+# The ECO routes only its own nets and holds every other net's wiring, but a
+# net whose Metal1 or Metal2 wiring lies over a new cell's pin shuts that pin
+# in and is routed again too (flow/eco_route_held.tcl). The bound on rerouted
+# nets is the patch's 104, up to 15 from repair (as many as cells_added
+# leaves) and 60 over new pins (the stage released 54 and 6 in run E3),
+# rounded up to 180. The first bound, 130, counted the patch's nets only and
+# was set before any nets over pins were known; run E2, with the router's own
+# rip-up of neighbours, rerouted 230.
 [[goal]]
 figure = "cells_added"
 max = 70
@@ -39,4 +47,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 130
+max = 180
