@@ -53,7 +53,7 @@ ECO_FLOW = $(FLOW) WORK_HOME=$(PROJECT_DIR)/$(ECO_BUILD) ECO_HELD_MARGIN=$(ECO_H
 
 .PHONY: eco-functional eco-repair eco-final eco-routed-timing
 eco-functional: $(ECO_BUILD)/functional.def
-$(ECO_BUILD)/functional.def: $(BUILD)/final.gds $(ECO_PATCH) flow/eco_functional.tcl
+$(ECO_BUILD)/functional.def: $(BUILD)/final.gds $(ECO_PATCH) flow/eco_functional.tcl flow/eco_route_held.tcl flow/eco_route_scratch.tcl
 	@mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_5_start.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_5_start.sdc
@@ -69,7 +69,7 @@ ECO_PARASITICS := $(ECO_BUILD)/parasitics
 ECO_EXTRACT = $(ECO_FLOW) OPENROAD_EXE=$(EXTRACTOR) NUM_CORES=1 RUN_SCRIPT=flow/extract.tcl
 
 eco-repair: $(ECO_BUILD)/repaired.def
-$(ECO_BUILD)/repaired.def: $(ECO_BUILD)/functional.def flow/eco_repair.tcl
+$(ECO_BUILD)/repaired.def: $(ECO_BUILD)/functional.def flow/eco_repair.tcl flow/eco_route_held.tcl flow/eco_route_scratch.tcl
 	@mkdir -p $(ECO_PARASITICS)
 	$(ECO_EXTRACT) DEF=$(PROJECT_DIR)/$< OUT=$(PROJECT_DIR)/$(ECO_PARASITICS)/functional RUN_LOG_NAME_STEM=extract_functional run
 	$(ECO_FLOW) CORNERS="slow fast" ECO_INPUT=5_5_functional ECO_SPEF=$(PROJECT_DIR)/$(ECO_PARASITICS)/functional \
