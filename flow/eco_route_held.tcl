@@ -168,8 +168,13 @@ proc eco_route_held {nets cells stem} {
       lappend flow_vars "$name=$::env($name)"
     }
   }
+  # 0.1 um where the flow gives no margin.
+  set margin 100
+  if {[info exists ::env(ECO_HELD_MARGIN)] && $::env(ECO_HELD_MARGIN) ne ""} {
+    set margin $::env(ECO_HELD_MARGIN)
+  }
   if {[catch {exec env {*}$flow_vars ECO_HELD_IN=$held_in ECO_HELD_OUT=$held_out \
-      ECO_HELD_CELLS=$cells_file ECO_HELD_RELEASED=$released_file ECO_HELD_MARGIN=$::env(ECO_HELD_MARGIN) \
+      ECO_HELD_CELLS=$cells_file ECO_HELD_RELEASED=$released_file ECO_HELD_MARGIN=$margin \
       ECO_HELD_DRC=$::env(REPORTS_DIR)/${stem}_drc.rpt ECO_HELD_THREADS=$::env(NUM_CORES) \
       $::env(OPENROAD_EXE) -exit -no_init $::env(PROJECT_DIR)/flow/eco_route_scratch.tcl \
       > $log 2>@1} message]} {
