@@ -167,16 +167,69 @@ goals       FAIL, 3 of 8: ``nets_rerouted`` is 230 against the bound of 130
 The ECO's own scripts touched 104 nets; sign-off counts 230 nets whose wires
 changed, since the detailed router also moves wires of neighbouring nets to
 make room. The bound of 130 was set from the script's count before any
-sign-off had measured the figure. It stays as it is and fails until the
-router is kept off the other nets (the closing notes on ECOs give a way:
-held nets as special wires in a scratch session) or a bound is derived from
-the routing itself. The other goal items had no figure in this partial
-run.
+sign-off had measured the figure. The stage now holds the other nets'
+wiring (E3, next section), and the bound was set anew from what that stage
+must reroute. The other goal items had no figure in this partial run.
 
 The routed timing of E2 in every mode and corner, on sign-off's parasitics
 (``make eco-routed-timing``), equals the release's to the picosecond: setup
 +0.0722 ns in ``func`` and ``mbist`` at the slow corner, hold +0.0527 ns at
 the fast corner in every mode.
+
+Held routing (E3)
+-----------------
+
+The closing notes on ECOs say that the router also moves neighbours and
+clock wires, that FIXED wires and dont_touch do not stop it, and that other
+wires are held by making their nets special in a scratch session from DEF.
+The stage now does that in both rounds (``flow/eco_route_held.tcl``,
+``flow/eco_route_scratch.tcl``):
+
+1. The ECO session destroys the wiring of the change's nets and writes a DEF.
+2. A scratch session reads that DEF, turns every other routed net into a
+   special net whose wires and vias are its old shapes, globally and then
+   detailed-routes the nets that have no wiring, and writes a DEF.
+3. The ECO session copies the routed nets' wiring back from that DEF, net by
+   net, with the database's wire encoder. No other net's wiring is touched.
+
+With every other net held, the router found no access point for 36 pins of
+the new cells: the legaliser put them in filler gaps under other nets'
+Metal2 wires. A held net whose Metal1 or Metal2 wire, or a via between them,
+lies within 0.1 um of a new or resized cell's pin is therefore released and
+routed again with the change. Holding the clock nets among them as well left
+three pins without access, so clock nets are released by the same rule.
+
+In the scratch session the held shapes break the router's own rules as
+special wires (off-grid centre lines of odd-width patches, short patches
+under the minimum width): its closing count was 9,389 violations in the
+functional round and 9,391 in the repair round, all on held nets, since the
+search loop ended with 0 on the routed nets and none of the reported
+violations names a routed net (own count over the router's report). In the
+ECO database those nets keep their original wiring; sign-off's routing and
+DRC checks judge the result.
+
+E3 (``make signoff``'s ECO part in R24, below):
+
+================================== ================ =================
+figure                             E2               E3
+================================== ================ =================
+nets of the patch                  104              104
+nets released over new pins        --               54 + 6 (repair)
+repair                             one fanout       4 buffers (1 fanout,
+                                   buffer           3 capacitance)
+cells added                        56               59
+nets that differ from 1.0's DEF    237              166 (59 new, 49 with
+(own count of the net sections)                     new connections, 58
+                                                    rewired, 5 of them
+                                                    clock leaf nets)
+routed setup, sign-off RC          +0.0722 ns       +0.0722 ns
+routed hold, sign-off RC           +0.0527 ns       +0.0500 ns (shift and
+                                                    capture, fast)
+================================== ================ =================
+
+Routed timing is ``make eco-routed-timing`` on the parasitics that sign-off
+extracts. The three capacitance misses that repair mended are on nets of
+the change, which are routed round the held wiring and come out longer.
 
 Extra DRC rules
 ---------------
@@ -199,12 +252,52 @@ three random starts on the patched sources passed 12 of 12 each
 (``runs/bench_runs.rst``). The view checks and the bench-figure check need
 sign-off's output of the same database and were not run on E1 or E2.
 
+R24: make signoff of both, with E3
+----------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` was started on a clean clone of
+commit 7feb23b (``/var/cache`` scratch folder, 24 December 2026, 18:18). Its
+release part built every stage of 1.0 to GDS in 26 min, and gave
+**SIGNOFF PASS** for ``svc`` (28 checks passed; lock, frozen, rebuilt, levels,
+faults and record had nothing to judge), with the 16 recorded figures equal
+to R22's (``runs/signoff.csv`` unchanged) and a final DEF equal to R22's byte
+for byte; every own check, view check and
+fault case of the release passed. Held routing was written while that part
+ran. The clone was then fast-forwarded to cda3f19, but the running target had
+already routed the ECO's functional round with the old script, and the
+repair round would have run the new one on it, so the target was stopped.
+The ECO's part of the recipe was then run alone in the same clone at
+cda3f19, from an empty ``build/svc_eco1``: ``make handoff``,
+``signoff run signoff/svc_eco1.toml --record`` and ``make -k
+eco-own-checks``. Between 7feb23b and cda3f19 only the ECO's scripts, its
+sign-off configuration and the pending list changed; none of them is an
+input of the release's part. R24 is therefore not one uninterrupted ``make
+signoff``; one is still to be run.
+
+Sign-off of E3 (``runs/signoff_r24_eco1_excerpt.txt``, 60 min):
+**SIGNOFF PASS** for ``svc_eco1``, 29 checks passed, among them frozen (6 of
+6 against the release's DEF), goals (8 of 8: cells added 59 of at most 70,
+removed 0, moved 0, nets rerouted 166 of at most 180), routing, drc with the
+main deck, lvs, rtl (7 of 7 on the patched RTL), equiv (6 of 6), bench,
+gatesim, mutants and coverage on the patched sources, and slack (78 of 78:
+setup +0.073 ns, hold +0.050 ns). Power 208.5 mW (release: 208.7 mW);
+wirelength 12.819 m (release: 12.813 m).
+
+``make -k eco-own-checks`` on E3 then passed every own check, view check and
+fault case (exit status 0 for the whole ECO part, 84 min with the views and
+sign-off): scan shift through all 16 chains of the final netlist, MBIST
+through the TAP, every control output known after reset in the patched RTL
+and both netlists, starting utilization 62.0%, core-domain skew 0.258 ns,
+hold buffers 0.55% (17,141 um2), chains of 1,766 to 1,767 flops with
+stitching 2.58%, bench figures (129 cycles a block, fill to pixel at most 13
+cycles), the LEF, Liberty (each corner's view within 0.05 ns of sign-off's
+port slacks), SDC, pin-order and SPEF checks of the views, the bench runs in
+four states and from random seeds 1 to 3 (12 of 12 each), and each check's
+fault case (16 of 16 failed on their bad inputs, as they must).
+
 Not done
 --------
 
-- ``make signoff`` from a clean checkout, which builds release 1.0 and ECO 1
-  and runs both whole sign-offs and every own check, has not been run. The
-  figures above come from runs on R23's build, with the scripts of this
-  change copied into that checkout.
-- E2 has not had a whole sign-off; only the checks listed above.
+- One uninterrupted ``make signoff`` from a clean checkout of the final
+  commit has not been run (R24 was stopped between its parts, above).
 - No release run of ``svc_eco1`` and no tag ``v1.1``.

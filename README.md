@@ -6,16 +6,17 @@ Ruhr-SVC is the surround-view compositor of an automotive vision SoC. It warps f
 
 ## Releases
 
-The current release is **1.0** (tag `v1.0`), signed off as described below. **Release 1.1 is in progress**: it is ECO 1, a functional ECO on the routed database of 1.0 that removes the unknown write data of the first block after a reset (in four-state simulation the first rows of block 0 were written as X). The source is the second camera's engine, which in a block with one camera reads window words that no fill has written and passes them to the blender, where their weight of 0 multiplies them. In silicon that weight is exactly 0, so 1.0 writes the right pixels (two-state runs from random register and memory contents pass, `runs/bench_runs.rst`), but a gate-level simulation of the chip sees unknown W data after every reset. ECO 1 takes the second camera's pixels into the blend only for blending groups (`eco/`, `runs/eco1.rst`, specification section Seam blend).
+The current release is **1.0** (tag `v1.0`), signed off as described below. **Release 1.1 is in progress**: it is ECO 1, a functional ECO on the routed database of 1.0 that removes the unknown write data of the first block after a reset (in four-state simulation the first rows of block 0 were written as X). The source is the second camera's engine, which in a block with one camera reads window words that no fill has written and passes them to the blender, where their weight of 0 multiplies them. In silicon that weight is exactly 0, so 1.0 writes the right pixels (two-state runs from random register and memory contents pass, `runs/bench_runs.rst`), but a gate-level simulation of the chip sees unknown W data after every reset. ECO 1 takes the second camera's pixels into the blend only for blending groups (`eco/`, `runs/eco1.rst`, specification section Seam blend). Its layout, E3, is signed off as a whole run (SIGNOFF PASS); the uninterrupted `make signoff` from a clean checkout, the release run and the tag `v1.1` are still to come.
 
 | | release 1.0 | release 1.1 (ECO 1), so far |
 |---|---|---|
 | RTL | frozen RTL, commit 5b106a7 | frozen RTL with the patches in `eco/`, applied by `make eco-sources` |
-| layout | R22 (86a5d0b), rebuilt by R23 (ec38c7f) | E1 and E2, the ECO stage on R23's database with this change's scripts: 55 cells added (E2: 56 with a fanout buffer), none removed or moved; picture `doc/images/eco1.png` |
-| sign-off | whole run SIGNOFF PASS (R22, R23); release run SIGNOFF PASS | E1: 19 checks passed, frozen (configuration) and electrical (fanout 9 against 8) failed, and the run was stopped out of memory before rtl, lvs, ir, routing and the timing-constraint checks ended; E2: frozen, electrical (37 of 37) and slack (setup +0.073 ns, hold +0.053 ns) pass, goals fail on nets_rerouted 230 against the bound of 130 (`runs/eco1.rst`) |
+| layout | R22 (86a5d0b), rebuilt equal by R23 (ec38c7f) and R24 (7feb23b) | E3 in R24 (scripts of commit cda3f19): the ECO stage on R24's 1.0 database, with every other net's wiring held while the change routes; 59 cells added (55 of the patch, 4 repair buffers), none removed or moved, 166 nets rerouted (104 of the patch, 4 of repair, 58 whose wiring lay over a new pin); picture `doc/images/eco1.png` |
+| sign-off | whole run SIGNOFF PASS (R22, R23, R24); release run SIGNOFF PASS (R22) | whole run of E3 SIGNOFF PASS, 29 checks: frozen 6 of 6, goals 8 of 8, slack 78 of 78 (setup +0.073 ns, hold +0.050 ns), rtl and equiv on the patched RTL (`runs/signoff_r24_eco1_excerpt.txt`) |
+| own checks, view checks, fault cases | pass (R22, R23, R24) | pass on E3 (scan shift, MBIST, reset, utilization, skew 0.258 ns, hold buffers 0.55%, chains and stitching 2.58%, bench figures, views) |
 | bench in four states | 8 of 12 runs fail (unknown rows) | 12 of 12 pass; 12 of 12 from each of three random starts |
-| kit's extra DRC rules | last run on R5 | running on E1's GDS at the time of this commit, no result |
-| `make signoff` of both from a clean checkout, release run, tag `v1.1` | done for 1.0 | not run yet |
+| kit's extra DRC rules | last run on R5 | running on E3's GDS at the time of this commit |
+| uninterrupted `make signoff` from a clean checkout, release run, tag `v1.1` | done for 1.0 (R22, R23) | not yet: R24 was stopped between its release part and its ECO part, whose recipe steps then ran alone in the same clone (`runs/eco1.rst`) |
 
 Release 1.0 is **signed off**. `make signoff` on a clean clone of commit 86a5d0b (run R22) built every stage to GDS, the routed timing of each mode and corner and the hand-off views, and ran the whole sign-off, whose verdict was **SIGNOFF PASS**: 28 checks passed, and 6 had nothing to judge (lock, frozen, rebuilt, levels, faults, record). The own checks, among them the scan shift simulation through all 16 chains and the MBIST simulation through the TAP on the final netlist, the checks of the hand-off views and all their fault cases passed. `make signoff` itself exited with a failure in R22, only because it matched sign-off's last line against exactly `SIGNOFF PASS` where sign-off prints `SIGNOFF PASS svc: 28 passed; ...`; the match was fixed in commit 4e9ae38. R23, `make signoff` on a clean clone of commit ec38c7f with that fix, rebuilt the same layout (equal DEF, netlist and database; GDS and SPEF equal but for their dates), gave SIGNOFF PASS again with the same recorded figures, passed every own check, view check and fault case, and ended with exit status 0. The release run, `signoff run signoff/svc.toml --release` on R22's database, gave **SIGNOFF PASS** too: 30 checks passed, among them lock (the locked limits compared) and record (R22's figures found again), and 4 had nothing to judge.
 
