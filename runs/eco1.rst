@@ -236,11 +236,28 @@ Extra DRC rules
 
 ``signoff run signoff/svc_eco1_drc.toml --only drc`` (the kit's main and
 extra rules, ``build/signoff/svc_eco1_drc``) was started on E1's GDS at
-15:13 and was still running when this record was committed, about 90 min
-later, with four deck processes of 4 to 6 GB each; it has no result yet. An
-earlier start of the same run on release 1.0's GDS was stopped after 25 min
-to make room for the ECO's runs. So no run since R5 has passed the extra
-rules, and the item stays open.
+15:13 and was stopped by the end of that session, about 100 min in, with no
+verdict. An earlier start on release 1.0's GDS had been stopped after 25 min
+to make room for the ECO's runs.
+
+The same run on E3's GDS in R24 started at 21:04, beside E3's own checks
+only. The extra rules run in six parts of one thread each. At 22:58, when
+this record was last updated:
+
+======= ============================== ========================================
+part    rules                          result
+======= ============================== ========================================
+extra1  LU.a                           0 errors, 24.6 min
+extra2  LU.d                           0 errors, 64.8 min
+extra3  LU.d1                          0 errors, 57.8 min
+extra4  LU.c, LU.c1                    0 errors, 80.7 min
+extra0  179 rule outputs               still running after 98 min
+extra5  88 rule outputs                still running after 33 min
+======= ============================== ========================================
+
+The main deck's well part had ended with 0 items, and its tiled parts were
+still running. Only the latch-up rules above have a result, so the extra
+rules stay open: no run since R5 has passed them whole.
 
 Own checks on E1
 ----------------
