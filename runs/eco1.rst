@@ -241,7 +241,7 @@ verdict. An earlier start on release 1.0's GDS had been stopped after 25 min
 to make room for the ECO's runs.
 
 The same run on E3's GDS in R24 started at 21:04, beside E3's own checks
-only. The extra rules run in six parts of one thread each. At 22:58, when
+only. The extra rules run in six parts of one thread each. At 23:19, when
 this record was last updated:
 
 ======= ============================== ========================================
@@ -251,13 +251,16 @@ extra1  LU.a                           0 errors, 24.6 min
 extra2  LU.d                           0 errors, 64.8 min
 extra3  LU.d1                          0 errors, 57.8 min
 extra4  LU.c, LU.c1                    0 errors, 80.7 min
-extra0  179 rule outputs               still running after 98 min
-extra5  88 rule outputs                still running after 33 min
+extra0  179 rule outputs               still running after 119 min
+extra5  Metal1 to Metal5, their fill, 0 errors, 37.4 min
+        Via1 to Via4, slots (88 rule
+        outputs)
 ======= ============================== ========================================
 
-The main deck's well part had ended with 0 items, and its tiled parts were
-still running. Only the latch-up rules above have a result, so the extra
-rules stay open: no run since R5 has passed them whole.
+The main deck's well and front-end parts had ended with 0 items, and its
+tiled part was still running. Five of the six extra parts have ended with no
+error; extra0, with 179 of the extra rules' outputs, has no result, so the
+extra rules stay open: no run since R5 has passed them whole.
 
 Own checks on E1
 ----------------

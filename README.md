@@ -15,7 +15,7 @@ The current release is **1.0** (tag `v1.0`), signed off as described below. **Re
 | sign-off | whole run SIGNOFF PASS (R22, R23, R24); release run SIGNOFF PASS (R22) | whole run of E3 SIGNOFF PASS, 29 checks: frozen 6 of 6, goals 8 of 8, slack 78 of 78 (setup +0.073 ns, hold +0.050 ns), rtl and equiv on the patched RTL (`runs/signoff_r24_eco1_excerpt.txt`) |
 | own checks, view checks, fault cases | pass (R22, R23, R24) | pass on E3 (scan shift, MBIST, reset, utilization, skew 0.258 ns, hold buffers 0.55%, chains and stitching 2.58%, bench figures, views) |
 | bench in four states | 8 of 12 runs fail (unknown rows) | 12 of 12 pass; 12 of 12 from each of three random starts |
-| kit's extra DRC rules | last run on R5 | run on E3's GDS (R24): the four parts with the latch-up rules LU.a, LU.c, LU.c1, LU.d and LU.d1 ended with 0 errors; the two parts with all other rules were still running at this commit, so the extra rules have no verdict (`runs/eco1.rst`) |
+| kit's extra DRC rules | last run on R5 | run on E3's GDS (R24): five of six parts ended with 0 errors (the latch-up rules, and metal, fill, via and slot rules); the sixth, with 179 rule outputs, was still running after two hours at this commit, so the extra rules have no verdict (`runs/eco1.rst`) |
 | uninterrupted `make signoff` from a clean checkout, release run, tag `v1.1` | done for 1.0 (R22, R23) | not yet: R24 was stopped between its release part and its ECO part, whose recipe steps then ran alone in the same clone (`runs/eco1.rst`) |
 
 Release 1.0 is **signed off**. `make signoff` on a clean clone of commit 86a5d0b (run R22) built every stage to GDS, the routed timing of each mode and corner and the hand-off views, and ran the whole sign-off, whose verdict was **SIGNOFF PASS**: 28 checks passed, and 6 had nothing to judge (lock, frozen, rebuilt, levels, faults, record). The own checks, among them the scan shift simulation through all 16 chains and the MBIST simulation through the TAP on the final netlist, the checks of the hand-off views and all their fault cases passed. `make signoff` itself exited with a failure in R22, only because it matched sign-off's last line against exactly `SIGNOFF PASS` where sign-off prints `SIGNOFF PASS svc: 28 passed; ...`; the match was fixed in commit 4e9ae38. R23, `make signoff` on a clean clone of commit ec38c7f with that fix, rebuilt the same layout (equal DEF, netlist and database; GDS and SPEF equal but for their dates), gave SIGNOFF PASS again with the same recorded figures, passed every own check, view check and fault case, and ended with exit status 0. The release run, `signoff run signoff/svc.toml --release` on R22's database, gave **SIGNOFF PASS** too: 30 checks passed, among them lock (the locked limits compared) and record (R22's figures found again), and 4 had nothing to judge.
