@@ -87,7 +87,7 @@ The block contains its own clock trees. The insertion delay is the mean arrival 
 
 The macros' clock pins are clocked ahead of the registers, so that their input hold is met without delay cells (section Macro timing of the Ruhr-SVC specification). The flow places that branch to lead the registers' mean by ``MACRO_CLOCK_LEAD``, 0.8 ns, at the slow corner. The lead consists of buffer delay and therefore shrinks at the faster corners.
 
-We measured the insertion delay and the lead on the released database, the layout of R22 (a clean clone of commit 86a5d0b), with ``make own-clock-corners OWN_DIR=build/svc/checks_corners`` on 2026-12-24, using the scripts of commit 0135629. It times each corner in a session of its own, with that corner's cell and SRAM Liberty only. The parasitics are those of sign-off, which is the nominal extraction at the typical corner with its capacitance scaled by 1.12 for slow and 0.88 for fast. The flow's ``final_typ.spef``, ``final_slow.spef`` and ``final_fast.spef`` were used, and they equal sign-off's own files except for the date line.
+The insertion delay and the lead were measured on the released database, the layout of R22 (a clean clone of commit 86a5d0b), with ``make own-clock-corners OWN_DIR=build/svc/checks_corners`` on 2026-12-24, using the scripts of commit 0135629. It times each corner in a session of its own, with that corner's cell and SRAM Liberty only. The parasitics are those of sign-off, which is the nominal extraction at the typical corner with its capacitance scaled by 1.12 for slow and 0.88 for fast. The flow's ``final_typ.spef``, ``final_slow.spef`` and ``final_fast.spef`` were used, and they equal sign-off's own files except for the date line.
 
 ================== ======================== ======================== ========================
 clock pins         slow (1.08 V, 125 C)     typical (1.2 V, 25 C)    fast (1.32 V, -40 C)
@@ -99,7 +99,7 @@ macros (``clk``)   1.229 (1.062 to 1.398)   0.814 (0.695 to 0.931)   0.577 (0.48
 macro lead         0.738                    0.441                    0.275
 ================== ======================== ======================== ========================
 
-All figures are in ns, given as the mean with the earliest and latest pin in parentheses. The counts are 25,929 ``clk``, 2,267 ``pclk`` and 74 ``tck`` registers and the 40 clock pins of the 20 macros (``A_CLK`` and ``A_BIST_CLK``). The macro lead is the ``clk`` registers' mean less the macros' mean. Sign-off of R22 gives the same register means for ``clk`` and ``pclk`` at every corner, and 1 to 2 ps less for ``tck`` (1.779, 1.130 and 0.766 ns). We have not traced that difference, but note that the ``tck`` domain contains one scan lockup latch, which we count at its rising clock arrival. Sign-off of R22 also read a clock skew of 0.261 ns and a port skew of 0.079 ns.
+All figures are in ns, given as the mean with the earliest and latest pin in parentheses. The counts are 25,929 ``clk``, 2,267 ``pclk`` and 74 ``tck`` registers and the 40 clock pins of the 20 macros (``A_CLK`` and ``A_BIST_CLK``). The macro lead is the ``clk`` registers' mean less the macros' mean. Sign-off of R22 gives the same register means for ``clk`` and ``pclk`` at every corner, and 1 to 2 ps less for ``tck`` (1.779, 1.130 and 0.766 ns). That difference has not been traced; the ``tck`` domain contains one scan lockup latch, which the check counts at its rising clock arrival. Sign-off of R22 also read a clock skew of 0.261 ns and a port skew of 0.079 ns.
 
 The Liberty views give the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin, without the driver. The ``clk`` branch that the SoC sees is shorter to the macros than to the registers, which is why the earliest figure of the slow Liberty view's ``clk`` tree (0.949 ns at the smallest input transition) lies below the register range.
 

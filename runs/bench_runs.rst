@@ -2,7 +2,7 @@ Bench runs in four states and from random start states
 ======================================================
 
 The self-checking testbench has twelve runs (the ``plusargs`` of the design
-description's bench). We ran all twelve in the simulator on the frozen RTL of
+description's bench). All twelve were run in the simulator on the frozen RTL of
 release 1.0 and on the ECO 1 copy of the sources, once in four states and
 once for each of three random start states. The ECO copy is the one that
 ``make eco-sources`` writes under ``build/svc_eco1/sources``.
@@ -22,7 +22,7 @@ How the runs are made
   ``BENCH FAIL`` line and its last line is ``BENCH PASS``. A missing log
   fails. The target fails if any run fails, and every seed runs.
 
-We checked what the random start draws on a small probe module with the
+What the random start draws was checked on a small probe module with the
 kit's 64x64 SRAM model (not committed). Every variable inside the instance
 starts from a drawn value: registers with and without a reset, arrays, and
 the SRAM model's memory array and read register. Variables outside it stay

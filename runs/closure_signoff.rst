@@ -11,9 +11,9 @@ Flow and sign-off timing
 ------------------------
 
 On R10 the flow read routed setup at +0.922 ns where sign-off found
-+0.000035 ns, and fast-corner hold about 0.2 ns worse than sign-off. We timed
-the worst setup path of R10 (``out_pixels[51]`` to ``group_outside[1]``,
-func, slow corner) in the router's timer with one corner loaded and each of
++0.000035 ns, and fast-corner hold about 0.2 ns worse than sign-off. The worst
+setup path of R10 (``out_pixels[51]`` to ``group_outside[1]``,
+func, slow corner) was timed in the router's timer with one corner loaded and each of
 the candidate parasitics:
 
 =========================================================== ============

@@ -10,7 +10,7 @@ whose layout equals R22's) with the scripts of this change.
 Diagnosis
 ---------
 
-We traced the unknown back from the W channel in a four-state run of the
+The unknown was traced back from the W channel in a four-state run of the
 ``workload`` test on the frozen RTL, with probes bound into the testbench
 (not committed). The first W beat of block 0 carries 128 unknown bits at
 9,592 ns. The whole output row is unknown when ``seam_blend`` hands it to the
@@ -40,7 +40,7 @@ row (``row N pair 0 ... got 00 00 00 00``).
 
 In silicon an unwritten SRAM word reads as some definite value, and the
 weight register holds exactly 0 (not an unknown), so the sum is ``256 A +
-128`` and the pixel is A. We therefore expect no part to write a wrong pixel
+128`` and the pixel is A. No part is therefore expected to write a wrong pixel
 in any block or frame from this cause. A two-state run that starts every
 register without reset and every macro word at random values tests that
 expectation on the 1.0 RTL (``runs/bench_runs.rst``).

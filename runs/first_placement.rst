@@ -26,7 +26,7 @@ under its raw track count; 0.1% of the die was above 100%, the worst gcell at
 113%, at the foot of the window macros, where wires pass below them in the
 die margin.
 
-Before R3 we found that the grid generator places the centre line of a strap
+Before R3 the grid generator was found to place the centre line of a strap
 at its offset. The Metal5 straps therefore lay 1.0 um off the centres of the
 window macros' supply pins (still on them), and the TopMetal1 straps 4 um off
 the chip-grid tap lines, which put the VSS tap points just outside their

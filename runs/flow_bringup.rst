@@ -16,8 +16,8 @@ every load of a tie cell its own cell::
 These are the reset pins of flops that have no reset in the RTL (the read
 registers at the macro pins), since every IHP flop has one. Placement then
 shares them again (``Removed 22265 tie cells whose loads a neighbour
-serves``), so the floorplan was measured on cells that do not survive. We set
-``SKIP_REPAIR_TIE_FANOUT = 1``, and the floorplan then measured 62.0%, as the
+serves``), so the floorplan was measured on cells that do not survive.
+``SKIP_REPAIR_TIE_FANOUT = 1`` was set, and the floorplan then measured 62.0%, as the
 outline was sized (T1).
 
 Derates lost between stages
@@ -25,8 +25,8 @@ Derates lost between stages
 
 T1 placed with a worst setup slack of +0.392 ns, which was too good. The
 constraint file that the flow writes after the floorplan holds no
-``set_timing_derate``, so every later stage timed without OCV. We moved the
-derates into ``constraints/svc_derates.sdc`` and source it again in every
+``set_timing_derate``, so every later stage timed without OCV. The
+derates were moved into ``constraints/svc_derates.sdc``, sourced again in every
 stage (``flow/stage_setup.tcl``, through ``LAYER_PARASITICS_FILE``). T2 then
 read -1.965 ns, on this path::
 

@@ -3,7 +3,7 @@ Choice of pixels per cycle
 
 The plan sets ``PIXELS_PER_CYCLE`` (P) at the first synthesis so that the cell count comes nearest the planned 105,000. Only P = 2 and P = 4 are possible, because a group of P pixels must tile the 16-pixel rows of a quartered block.
 
-We counted cells with the project's synthesis script (``make synth``) at both values, on the first whole RTL:
+Cells were counted with the project's synthesis script (``make synth``) at both values, on the first whole RTL:
 
 ====== ======================= ============== ==================== =====================
 P      synthesized cells       registers      distance from plan   run

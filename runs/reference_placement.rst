@@ -65,7 +65,7 @@ mesh wrapper (-0.98 ns).
 A channel density limit (R4)
 ----------------------------
 
-We tried a placement density limit of 50% over each window channel, to leave
+A placement density limit of 50% over each window channel was tried, to leave
 its wires more room. It made everything worse, because the read registers,
 queues and tap-select gates belong at the macro pins and were pushed out:
 
