@@ -173,8 +173,14 @@ proc eco_route_held {nets cells stem} {
   if {[info exists ::env(ECO_HELD_MARGIN)] && $::env(ECO_HELD_MARGIN) ne ""} {
     set margin $::env(ECO_HELD_MARGIN)
   }
+  # The non-default spacing guard of flow/eco_route_scratch.tcl.
+  if {![info exists ::env(ECO_HELD_NDR_GUARD)]} {
+    error "ECO routing: ECO_HELD_NDR_GUARD is not set"
+  }
+  set ndr_guard $::env(ECO_HELD_NDR_GUARD)
   if {[catch {exec env {*}$flow_vars ECO_HELD_IN=$held_in ECO_HELD_OUT=$held_out \
       ECO_HELD_CELLS=$cells_file ECO_HELD_RELEASED=$released_file ECO_HELD_MARGIN=$margin \
+      ECO_HELD_NDR_GUARD=$ndr_guard \
       ECO_HELD_DRC=$::env(REPORTS_DIR)/${stem}_drc.rpt ECO_HELD_THREADS=$::env(NUM_CORES) \
       $::env(OPENROAD_EXE) -exit -no_init $::env(PROJECT_DIR)/flow/eco_route_scratch.tcl \
       > $log 2>@1} message]} {

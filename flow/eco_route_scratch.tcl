@@ -8,10 +8,18 @@
 # pin in: the nets of such wires are released and routed again too, and
 # their names are written to ECO_HELD_RELEASED. (Holding the clock nets among
 # them left three pins of ECO 1 without access.)
+# A held net keeps its wires but, as a special net, loses its non-default
+# rule: the router keeps only the layer's default spacing from it. With
+# ECO_HELD_NDR_GUARD = 1, every held wire and via of a net with a non-default
+# rule on Metal3 and above, where the rule's spacing exceeds the layer's,
+# gets a routing obstruction grown by the difference, so that new wires keep
+# the rule's spacing from it. (In ECO 1 without the guard, one new net ran
+# beside the clock root on Metal5 and added 41 fF of coupling to it.)
+# Metal1 and Metal2 are left out, where the guard would close in pins.
 # Environment: ECO_HELD_IN and ECO_HELD_OUT (DEF), ECO_HELD_DRC (report),
 # ECO_HELD_CELLS, ECO_HELD_RELEASED, ECO_HELD_MARGIN (database units),
-# ECO_HELD_THREADS, and the flow's TECH_LEF, SC_LEF, ADDITIONAL_LEFS,
-# FASTROUTE_TCL.
+# ECO_HELD_NDR_GUARD (0 or 1), ECO_HELD_THREADS, and the flow's TECH_LEF,
+# SC_LEF, ADDITIONAL_LEFS, FASTROUTE_TCL.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
@@ -68,6 +76,35 @@ proc over_pin {x1 y1 x2 y2} {
 set tech [[ord::get_db] getTech]
 set low_layers [list [$tech findLayer Metal1] [$tech findLayer Metal2]]
 
+# NON-DEFAULT SPACING OF HELD NETS
+set ndr_guard $::env(ECO_HELD_NDR_GUARD)
+if {$ndr_guard ni {0 1}} {
+  error "ECO routing: ECO_HELD_NDR_GUARD is '$ndr_guard', not 0 or 1"
+}
+set guard_layers {}
+foreach name {Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  set layer [$tech findLayer $name]
+  if {$layer ne "NULL"} {
+    lappend guard_layers $layer
+  }
+}
+set guards 0
+set guarded_nets 0
+# A held net's shape on layer: an obstruction grown by the rule's extra
+# spacing, judged by the router as a wire of the rule's width.
+proc guard_shape {block rule layer x1 y1 x2 y2} {
+  upvar #0 guard_layers guard_layers guards guards
+  if {$layer ni $guard_layers} return
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} return
+  set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+  if {$extra <= 0} return
+  set obstruction [odb::dbObstruction_create $block $layer [expr {$x1 - $extra}] \
+    [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
+  $obstruction setEffectiveWidth [$layer_rule getWidth]
+  incr guards
+}
+
 # HELD AND RELEASED NETS
 set held 0
 set open {}
@@ -112,6 +149,24 @@ foreach net [$block getNets] {
     lappend released [$net getName]
     continue
   }
+  set rule [$net getNonDefaultRule]
+  if {$ndr_guard && $rule ne "NULL"} {
+    incr guarded_nets
+    foreach item $shapes {
+      if {[lindex $item 0] eq "via"} {
+        lassign $item kind via x y
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL"} continue
+          guard_shape $block $rule $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+        }
+      } else {
+        lassign $item kind layer x1 y1 x2 y2
+        guard_shape $block $rule $layer $x1 $y1 $x2 $y2
+      }
+    }
+  }
   set swire [odb::dbSWire_create $net ROUTED]
   foreach item $shapes {
     if {[lindex $item 0] eq "via"} {
@@ -136,6 +191,8 @@ puts $channel [join $released \n]
 close $channel
 puts "ECO routing: [llength $released] nets released for the new cells' pins"
 puts "ECO routing: $held nets held as special wires, [llength $open] nets to route"
+puts "ECO routing: non-default spacing guard [expr {$ndr_guard ? "on" : "off"}]:\
+  $guards obstructions over $guarded_nets held nets with a non-default rule"
 
 source $::env(FASTROUTE_TCL)
 global_route -verbose

@@ -49,7 +49,11 @@ ECO_RESULTS := $(ECO_BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 # A held wire within this distance (database units, 0.1 um) of a new cell's
 # pin is routed again with the change (flow/eco_route_held.tcl).
 ECO_HELD_MARGIN ?= 100
-ECO_FLOW = $(FLOW) WORK_HOME=$(PROJECT_DIR)/$(ECO_BUILD) ECO_HELD_MARGIN=$(ECO_HELD_MARGIN)
+# 1: new wires keep the non-default spacing of held nets on Metal3 and above
+# (flow/eco_route_scratch.tcl).
+ECO_HELD_NDR_GUARD ?= 1
+ECO_FLOW = $(FLOW) WORK_HOME=$(PROJECT_DIR)/$(ECO_BUILD) ECO_HELD_MARGIN=$(ECO_HELD_MARGIN) \
+	ECO_HELD_NDR_GUARD=$(ECO_HELD_NDR_GUARD)
 
 .PHONY: eco-functional eco-repair eco-final eco-routed-timing
 eco-functional: $(ECO_BUILD)/functional.def
@@ -134,7 +138,32 @@ eco-own-checks:
 	status=0; \
 	$(ECO_MAKE) -k $(ECO_OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k $(ECO_BENCH_CHECKS) DESIGN_JSON=$(ECO_DESIGN) || status=1; \
+	$(MAKE) --no-print-directory -k eco-clock-coupling eco-clock-coupling-fault eco-clock-corners || status=1; \
 	exit $$status
+
+# CLOCK COUPLING
+# The clock trunk nets carry a non-default rule with wider spacing. No such
+# net may gain more than ECO_CLOCK_COUPLING_FF of coupling capacitance from
+# the ECO's wires (slow-corner parasitics of the release and of the ECO).
+ECO_CLOCK_COUPLING_FF ?= 2
+.PHONY: eco-clock-coupling eco-clock-coupling-fault
+eco-clock-coupling-fault: OWN_DIR = $(ECO_BUILD)/checks
+eco-clock-coupling: $(ECO_PARASITICS)/final_slow.spef
+	scripts/eco_clock_coupling.py $(BUILD)/final.def $(PARASITICS)/final_slow.spef \
+	$(ECO_PARASITICS)/final_slow.spef $(ECO_CLOCK_COUPLING_FF)
+
+eco-clock-coupling-fault: $(ECO_PARASITICS)/final_slow.spef
+	@mkdir -p $(ECO_BUILD)/checks/coupling_fault
+	tests/own/own_coupling_fault.py $(ECO_PARASITICS)/final_slow.spef $(ECO_BUILD)/checks/coupling_fault/final_slow.spef
+	$(call own_expect_failure,scripts/eco_clock_coupling.py $(BUILD)/final.def $(PARASITICS)/final_slow.spef \
+	$(ECO_BUILD)/checks/coupling_fault/final_slow.spef $(ECO_CLOCK_COUPLING_FF),the clock coupling check,\
+	clknet_0_clk gains)
+
+# Insertion delay of each clock and the macro clock lead at the three corners
+# on the ECO's database, each corner timed in a session of its own.
+.PHONY: eco-clock-corners
+eco-clock-corners: $(ECO_BUILD)/final_timing.txt
+	$(ECO_MAKE) own-clock-corners OWN_DIR=$(ECO_BUILD)/checks_corners
 
 # PICTURE OF THE CHANGE
 .PHONY: eco-picture
