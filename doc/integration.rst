@@ -87,7 +87,21 @@ The block contains its own clock trees. The insertion delay is the mean arrival 
 
 The macros' clock pins are clocked ahead of the registers, so that their input hold is met without delay cells (section Macro timing of the Ruhr-SVC specification). The flow places that branch to lead the registers' mean by ``MACRO_CLOCK_LEAD``, 0.8 ns, at the slow corner. The lead consists of buffer delay and therefore shrinks at the faster corners.
 
-The insertion delay and the lead were measured on the released database, the layout of R22 (a clean clone of commit 86a5d0b), with ``make own-clock-corners OWN_DIR=build/svc/checks_corners`` on 2026-12-24, using the scripts of commit 0135629. It times each corner in a session of its own, with that corner's cell and SRAM Liberty only. The parasitics are those of sign-off, which is the nominal extraction at the typical corner with its capacitance scaled by 1.12 for slow and 0.88 for fast. The flow's ``final_typ.spef``, ``final_slow.spef`` and ``final_fast.spef`` were used, and they equal sign-off's own files except for the date line.
+Release 1.1 (the ECO 1 layout, E4) keeps the clock trees of 1.0: its ECO adds no clock cell and holds the trunks' wiring and their spacing. Its figures, from ``make eco-clock-corners`` in R26 (``make signoff`` on a clean clone of commit 551a811, 25 December 2026), with the same method:
+
+================== ======================== ======================== ========================
+clock pins (1.1)   slow (1.08 V, 125 C)     typical (1.2 V, 25 C)    fast (1.32 V, -40 C)
+================== ======================== ======================== ========================
+``clk`` registers  1.969 (1.878 to 2.140)   1.256 (1.200 to 1.360)   0.852 (0.815 to 0.918)
+``pclk`` registers 1.981 (1.901 to 2.060)   1.231 (1.184 to 1.282)   0.808 (0.780 to 0.844)
+``tck`` registers  1.781 (1.778 to 1.785)   1.131 (1.127 to 1.134)   0.767 (0.763 to 0.769)
+macros (``clk``)   1.229 (1.061 to 1.398)   0.814 (0.695 to 0.931)   0.577 (0.488 to 0.660)
+macro lead         0.740                    0.442                    0.276
+================== ======================== ======================== ========================
+
+The ``clk`` registers' mean is 1 to 2 ps later than in 1.0. The ECO's wires add capacitance to some clock nets, most of it as coupling below the extraction's 0.1 fF threshold, which is counted to ground: in the slow-corner SPEF the clock root ``clknet_0_clk`` has 4.6 fF more than in 1.0 (192 fF before) and ``clknet_6_41_0_clk``, a net without the trunks' non-default rule, 8.7 fF more (90 fF before). A first layout of the ECO (E3) had routed a new net beside the clock root at the default spacing and read 1.991 ns and a lead of 0.762 ns at the slow corner; it was not released (section Clock trunk spacing (E4) of the run record ECO 1: known write data for the first block after reset).
+
+Release 1.0's figures follow. The insertion delay and the lead were measured on the released database, the layout of R22 (a clean clone of commit 86a5d0b), with ``make own-clock-corners OWN_DIR=build/svc/checks_corners`` on 2026-12-24, using the scripts of commit 0135629. It times each corner in a session of its own, with that corner's cell and SRAM Liberty only. The parasitics are those of sign-off, which is the nominal extraction at the typical corner with its capacitance scaled by 1.12 for slow and 0.88 for fast. The flow's ``final_typ.spef``, ``final_slow.spef`` and ``final_fast.spef`` were used, and they equal sign-off's own files except for the date line.
 
 ================== ======================== ======================== ========================
 clock pins         slow (1.08 V, 125 C)     typical (1.2 V, 25 C)    fast (1.32 V, -40 C)

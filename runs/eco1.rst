@@ -231,6 +231,78 @@ Routed timing is ``make eco-routed-timing`` on the parasitics that sign-off
 extracts. The three capacitance misses that repair mended are on nets of
 the change, which are routed round the held wiring and come out longer.
 
+Clock trunk spacing (E4)
+------------------------
+
+The clock trunks (41 nets: the clock roots and the upper levels of each
+tree) are routed with a non-default rule, ``CTS_NDR_0``, that doubles or
+triples the spacing on Metal1 to Metal5 (0.44 to 0.56 um against the
+default 0.21 um), so that signal wires couple little to them. In the
+scratch session of E3 these nets were held as special nets, and a special
+net has no non-default rule: the router kept only the default spacing from
+them. Measuring each clock's insertion delay on E3 at three corners
+(``make eco-clock-corners``, added for that) showed the ``clk`` registers'
+mean arrival 24 ps later than on the release at the slow corner (1.991 ns
+against 1.967 ns, the macro clock lead 0.762 ns against 0.738 ns), with the
+macros' own arrival unchanged. The cause, read from the slow-corner SPEF of
+both: the patch's net ``eco1__003266_`` (the blend flag's new ``buf_2``
+fanout, 1.6 mm across the blender on Metal5) runs beside the clock root
+``clknet_0_clk`` at the default spacing and adds 45.95 fF of coupling to it
+(2.40 fF before; the net's load is 192 fF), and ``eco1__022080_`` adds
+22.78 fF to ``clknet_2_2_0_clk``. The wiring of both clock nets is byte for
+byte the release's. Sign-off's slack check passed E3 with this, but a
+signal that switches beside the clock root puts noise on every ``clk``
+register's clock, which the non-default rule is there to avoid.
+
+The scratch session now puts, over every held wire and via of a net with a
+non-default rule on Metal3 and above, a routing obstruction grown by the
+rule's extra spacing, with the rule's width as its width for the spacing
+rules (``ECO_HELD_NDR_GUARD = 1``, ``flow/eco_route_scratch.tcl``): 1,170
+obstructions over the 41 nets. Metal1 and Metal2 are left out, where the
+obstructions would close in pins; only the trunk buffers' own pin stubs lie
+there. A new own check, ``make eco-clock-coupling``
+(``scripts/eco_clock_coupling.py``), sums the coupling of each net with a
+non-default rule in the release's and the ECO's slow-corner SPEF and fails
+when one gains more than 2 fF, about 1% of the clock root's load. On E3 it
+fails (+45.95 fF on ``clknet_0_clk``), and its fault case adds a capacitor
+to the clock root of a copy of the ECO's SPEF.
+
+A trial of the stage with the guard, on R24's release database (a scratch
+clone with the scripts of commit 551a811, 6 threads, 25 December 2026):
+
+================================== ================ =================
+figure                             E3               trial with guard
+================================== ================ =================
+nets of the patch, released        104, 54 + 6      104, 54 + 5
+cells added                        59               59
+nets that differ from 1.0's DEF    166              167
+router violations on routed nets   0                0 (11,734 and 11,738
+                                                    on held shapes and
+                                                    obstructions)
+largest coupling gain on a clock   +45.95 fF        +0.00 fF
+trunk net (slow SPEF)
+``clk`` registers' mean, slow      1.991 ns         1.969 ns (1.0: 1.967)
+macro clock lead, slow             0.762 ns         0.740 ns (1.0: 0.738)
+routed setup, sign-off RC          +0.0722 ns       +0.0722 ns
+routed hold, sign-off RC           +0.0500 ns       +0.0535 ns
+================================== ================ =================
+
+The violations of the scratch session are counted by an own count over the
+router's report (``5_5_functional_drc.rpt`` and ``5_6_repair_drc.rpt``): none names a net that the session
+routed. R26 below is the run of record with the guard; its ECO is E4.
+
+The clock coupling check sees only the coupling capacitors that the SPEF
+lists. The extraction grounds every coupling below 0.1 fF, and those count
+to the net's ground capacitance, which the check does not compare. A
+one-off comparison of the total capacitance of every clock net (slow SPEF,
+trial against R24's release; a scratch script, not committed) found that
+``clknet_0_clk`` still gains 4.61 fF with the guard (2.40 fF of listed
+coupling before and after, 192 fF in all) and ``clknet_6_41_0_clk``, which
+has no non-default rule and so no guard, gains 8.69 fF from a rerouted data
+net; no other clock net gains more than 4.2 fF. The ``clk`` registers' mean
+moves 2 ps at the slow corner with these. This blind spot of the check, and
+the clock nets without the rule, stay open.
+
 Extra DRC rules
 ---------------
 
@@ -252,7 +324,7 @@ extra2  LU.d                           0 errors, 64.8 min
 extra3  LU.d1                          0 errors, 57.8 min
 extra4  LU.c, LU.c1                    0 errors, 80.7 min
 extra0  179 rule outputs               still running after 119 min
-extra5  Metal1 to Metal5, their fill, 0 errors, 37.4 min
+extra5  Metal1 to Metal5 and fill,     0 errors, 37.4 min
         Via1 to Via4, slots (88 rule
         outputs)
 ======= ============================== ========================================
@@ -260,7 +332,23 @@ extra5  Metal1 to Metal5, their fill, 0 errors, 37.4 min
 The main deck's well and front-end parts had ended with 0 items, and its
 tiled part was still running. Five of the six extra parts have ended with no
 error; extra0, with 179 of the extra rules' outputs, has no result, so the
-extra rules stay open: no run since R5 has passed them whole.
+extra rules stay open: no run since R5 has passed them whole. That run on
+E3's GDS was stopped at 01:07 on 25 December with the other E3 runs, extra0
+still without a result.
+
+On the GDS of the guard trial (equal to E4's GDS but for the date records
+of the library and its cells, by an own comparison of the records), the same
+run started at 01:08 on 25 December beside R26. extra1 (LU.a) ended with 0
+errors in 29.7 min. At about 02:06, while R26's sign-off ran its own DRC,
+the kernel stopped the run out of memory (its processes had the highest
+out-of-memory score, so that R26 would go on); the other parts have no
+result on E4. The latch-up rules (extra1 to extra4) judge wells, taps and
+devices, which the ECO's routing does not change, but they were not run
+whole on E4's GDS, and extra0 has never ended on any ECO GDS. The kit's extra
+rules therefore stay open for release 1.1, with the result per part as
+above: 0 errors in every part that ended (five on E3, one on E4), none run
+on E4 with all six parts. A run needs about 3 h and 24 GB alone, beside no
+sign-off.
 
 Own checks on E1
 ----------------
@@ -315,9 +403,89 @@ port slacks), SDC, pin-order and SPEF checks of the views, the bench runs in
 four states and from random seeds 1 to 3 (12 of 12 each), and each check's
 fault case (16 of 16 failed on their bad inputs, as they must).
 
+R25 and R26: make signoff of both, with E4
+------------------------------------------
+
+R25, ``make signoff SIGNOFF_RECORD=--record`` on a clean clone of commit
+574631d (25 December 2026, 00:24), was stopped during the release part's
+sign-off at 01:07, when the clock trunk spacing of E3 (above) was found,
+since its ECO part would have rebuilt E3. It left no figures.
+
+R26 is ``make signoff SIGNOFF_RECORD=--record`` on a clean clone of commit
+551a811 (``/var/cache`` scratch folder, 25 December 2026, 01:08 to 04:04,
+176.5 min, exit status 0, last line ``make signoff: sign-off of svc and
+svc_eco1 and own checks PASS``), run without a break:
+
+- Release part: every stage of 1.0 built to GDS, with a final DEF equal to
+  R22's and R24's byte for byte; ``signoff run signoff/svc.toml --record``
+  gave **SIGNOFF PASS** for ``svc``, 28 checks passed (lock, frozen, rebuilt,
+  levels, faults and record had nothing to judge), its 16 recorded figures
+  equal to R22's (``runs/signoff.csv`` unchanged for ``svc``;
+  ``runs/signoff_r26_excerpt.txt``); every own check, view check and fault
+  case passed.
+- ECO part: ``make handoff`` built E4 with the guard (final DEF equal byte for
+  byte to the trial's above) and its views; ``signoff run
+  signoff/svc_eco1.toml --record`` gave **SIGNOFF PASS** for ``svc_eco1``, 29
+  checks passed (``runs/signoff_r26_eco1_excerpt.txt``, 55 min):
+
+  ========================= ===============================================
+  check                     E4 in R26
+  ========================= ===============================================
+  frozen                    6 of 6: ports, pins, pin order, outline,
+                            placement, clock tree, 0 changes each
+  goals                     8 of 8: cells added 59 (at most 70), removed 0,
+                            moved 0, nets rerouted 167 (at most 180), block
+                            cycles 129 and 130, MBIST 5,157 cycles, die
+                            6,465,215 um2
+  slack                     78 of 78: setup +0.073 ns, hold +0.053 ns
+  rtl, equiv                7 of 7 and 6 of 6, on the patched RTL
+  routing, drc, lvs, ir     pass (the kit's main DRC deck)
+  power                     208.5 mW; wirelength 12.820 m
+  ========================= ===============================================
+
+- ``make -k eco-own-checks`` on E4 passed: scan shift through all 16 chains
+  of the final netlist, MBIST through the TAP with every injected fault
+  caught in its own fail bit, every control output known after reset in the
+  patched RTL and both netlists, starting utilization 62.0%, core-domain
+  skew 0.263 ns, hold buffers 0.55% (17,141 um2), chains of 1,766 to 1,767
+  flops with stitching 2.58%, block cycles 129 and fill to pixel at most 13
+  cycles, the LEF, Liberty (741, 765 and 780 port checks within 0.05 ns of
+  sign-off at slow, typical and fast), SDC, pin-order, SPEF and TAP-table
+  checks of the views, the bench in four states and from random seeds 1 to
+  3 (12 of 12 each), the clock coupling check (largest gain +0.00 fF on a
+  net with a non-default rule), and the insertion delay and macro clock lead
+  at three corners (lead 0.740, 0.442 and 0.276 ns at slow, typical and
+  fast). Each check's fault case failed on its bad input, as it must.
+
+The routed timing of E4 on sign-off's parasitics (``make
+eco-routed-timing``) reads setup +0.0722 ns (``func`` and ``mbist``, slow)
+and hold +0.0535 ns (fast, every mode), as the release's setup and 1 ps
+better than its hold. Against E3, the recorded figures of ``svc_eco1`` change
+in hold (+0.0535 ns against +0.0502 ns), power (208.526 mW against 208.535
+mW) and wirelength (12.8203 m against 12.8191 m).
+
+Release run of 1.1
+------------------
+
+``signoff run signoff/svc_eco1.toml --release --out
+build/signoff/svc_eco1_release`` on R26's database, from a checkout of commit
+551a811 with the locked limits, 25 December 2026, 03:48 to 04:48 (started
+when R26's whole sign-off of E4 had ended, beside R26's own checks on E4):
+**SIGNOFF PASS** for ``svc_eco1``, 31 checks passed, among them lock (2 of
+2), frozen (6 of 6), goals (8 of 8), slack (78 of 78) and record (18 of 18,
+against the figures of ``runs/signoff.csv`` at 551a811, which then held E3's
+for ``svc_eco1``); rebuilt, levels and faults had nothing to judge
+(``runs/signoff_release11_excerpt.txt``). The tag ``v1.1`` is on the commit
+that records it.
+
 Not done
 --------
 
-- One uninterrupted ``make signoff`` from a clean checkout of the final
-  commit has not been run (R24 was stopped between its parts, above).
-- No release run of ``svc_eco1`` and no tag ``v1.1``.
+- The kit's extra DRC rules on E4's GDS: only LU.a has a result (0 errors);
+  extra0 (179 rule outputs) has ended on no ECO GDS (section Extra DRC rules).
+- The clock coupling check compares only the coupling that the SPEF lists;
+  coupling below the extraction's 0.1 fF threshold is counted to ground and
+  not compared, and clock nets without the non-default rule have no guard
+  (section Clock trunk spacing (E4)).
+- The RTL comparison still rests on 20,000 random cycles for 816 of 90,175
+  compare points in the bilinear filters (sign-off's note).

@@ -23,11 +23,11 @@ svc_eco1,core_area_um2,6.32462e+06
 svc_eco1,die_area_um2,6.46522e+06
 svc_eco1,excepted_endpoints,32852
 svc_eco1,exceptions,27
-svc_eco1,hold_slack_ns,0.050196
+svc_eco1,hold_slack_ns,0.053493
 svc_eco1,max_delays_ns,47.8125
 svc_eco1,period_ns,7.8125
-svc_eco1,power_mw,208.535
+svc_eco1,power_mw,208.526
 svc_eco1,setup_slack_ns,0.073142
 svc_eco1,synth_cells,146913
 svc_eco1,timed_endpoints,260101
-svc_eco1,wire_length_um,1.28191e+07
+svc_eco1,wire_length_um,1.28203e+07

@@ -44,6 +44,9 @@ E1    ECO 1 on R23     --          --       +0.053   146,913    --              
 E2    ECO 1 on R23     --          --       +0.053   146,913    --                0 *   --
 R24   make signoff     +0.333      0        +0.053   147,440    0 / 0             0     4,242,428 final
 E3    ECO 1 on R24     --          --       +0.050   146,913    --                0     --
+R25   make signoff     --          --       --       147,440    0 / 0             --    stopped in sign-off, for E4's fix
+R26   make signoff     +0.333      0        +0.053   147,440    0 / 0             0     4,242,428 final
+E4    ECO 1 on R26     --          --       +0.053   146,913    --                0     --
 ===== ================ =========== ======== ======== ========== ================= ===== ===========================
 
 Areas include the 20 macros (1,126,706 um2). WNS and TNS at global route are
@@ -79,7 +82,9 @@ Records:
   added, none moved or removed; WNS and TNS are the release's, since the ECO
   is not placed anew, and hold is the flow's routed figure on sign-off's
   parasitics), and R24 with E3, ECO 1 with held routing on R24's database
-  (59 cells added, 166 nets rerouted; hold and DRC are sign-off's).
+  (59 cells added, 166 nets rerouted; hold and DRC are sign-off's), and R26
+  with E4, release 1.1: held routing that keeps the clock trunks'
+  non-default spacing (59 cells added, 167 nets rerouted).
 - ``closure_signoff.rst``: R11 to R23, the ``make signoff`` runs R17, R20,
   R22 and R23 and the release run: the flow's timing on sign-off's parasitics,
   the global-route overflow and its fix, the hold buffers, the scan order
@@ -95,7 +100,11 @@ Records:
   run on the same database.
 - ``signoff_r24_excerpt.txt`` and ``signoff_r24_eco1_excerpt.txt``: the
   check lines of the whole sign-offs of release 1.0 and of ECO 1 (E3) in R24.
+- ``signoff_r26_excerpt.txt`` and ``signoff_r26_eco1_excerpt.txt``: the
+  check lines of the whole sign-offs of release 1.0 and of ECO 1 (E4,
+  release 1.1) in R26; ``signoff_release11_excerpt.txt``: the check lines of
+  the release run on E4.
 - ``signoff.csv``: the main figures of the whole sign-off of R22 (``svc``,
-  found again unchanged by R24) and of E3 (``svc_eco1``), written by
+  found again unchanged by R24 and R26) and of E4 (``svc_eco1``, R26), written by
   ``signoff run ... --record``; sign-off's record check compares later runs
   with it.
