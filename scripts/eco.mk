@@ -138,7 +138,8 @@ eco-own-checks:
 	status=0; \
 	$(ECO_MAKE) -k $(ECO_OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k $(ECO_BENCH_CHECKS) DESIGN_JSON=$(ECO_DESIGN) || status=1; \
-	$(MAKE) --no-print-directory -k eco-clock-coupling eco-clock-coupling-fault eco-clock-corners || status=1; \
+	$(MAKE) --no-print-directory -k eco-clock-coupling eco-clock-coupling-fault eco-clock-corners \
+	eco-clock-shift eco-clock-shift-fault || status=1; \
 	exit $$status
 
 # CLOCK COUPLING
@@ -164,6 +165,32 @@ eco-clock-coupling-fault: $(ECO_PARASITICS)/final_slow.spef
 .PHONY: eco-clock-corners
 eco-clock-corners: $(ECO_BUILD)/final_timing.txt
 	$(ECO_MAKE) own-clock-corners OWN_DIR=$(ECO_BUILD)/checks_corners
+
+# CLOCK SHIFT
+# Every clock pin's arrival on the ECO's database against the release's, at
+# each corner. A shift within 0.02 ns, under a tenth of the clk registers'
+# skew, keeps the tree's balance and the insertion delay that the port
+# budgets count from.
+ECO_CLOCK_SHIFT_NS ?= 0.02
+RELEASE_CORNERS_DIR := $(BUILD)/checks_corners
+ECO_CORNERS_DIR := $(ECO_BUILD)/checks_corners
+.PHONY: release-clock-corners eco-clock-shift eco-clock-shift-fault
+release-clock-corners: $(BUILD)/final.gds
+	$(MAKE) --no-print-directory own-clock-corners OWN_DIR=$(RELEASE_CORNERS_DIR)
+
+eco-clock-shift: release-clock-corners eco-clock-corners
+	status=0; for corner in $(OWN_CORNERS); do scripts/eco_clock_shift.py \
+	$(RELEASE_CORNERS_DIR)/clock_arrivals_$$corner.txt $(ECO_CORNERS_DIR)/clock_arrivals_$$corner.txt \
+	$(ECO_CLOCK_SHIFT_NS) || status=1; done; exit $$status
+
+eco-clock-shift-fault: OWN_DIR = $(ECO_BUILD)/checks
+eco-clock-shift-fault: release-clock-corners eco-clock-corners
+	@mkdir -p $(ECO_BUILD)/checks/shift_fault
+	tests/own/own_clock_shift_fault.py $(ECO_CORNERS_DIR)/clock_arrivals_slow.txt \
+	$(ECO_BUILD)/checks/shift_fault/clock_arrivals_slow.txt
+	$(call own_expect_failure,scripts/eco_clock_shift.py $(RELEASE_CORNERS_DIR)/clock_arrivals_slow.txt \
+	$(ECO_BUILD)/checks/shift_fault/clock_arrivals_slow.txt $(ECO_CLOCK_SHIFT_NS),the clock shift check,\
+	CLOCK SHIFT FAIL: .* moves by)
 
 # PICTURE OF THE CHANGE
 .PHONY: eco-picture
