@@ -99,7 +99,7 @@ macros (``clk``)   1.229 (1.061 to 1.398)   0.814 (0.695 to 0.931)   0.577 (0.48
 macro lead         0.740                    0.442                    0.276
 ================== ======================== ======================== ========================
 
-The ``clk`` registers' mean is 1 to 2 ps later than in 1.0. The ECO's wires add capacitance to some clock nets, most of it as coupling below the extraction's 0.1 fF threshold, which is counted to ground: in the slow-corner SPEF the clock root ``clknet_0_clk`` has 4.6 fF more than in 1.0 (192 fF before) and ``clknet_6_41_0_clk``, a net without the trunks' non-default rule, 8.7 fF more (90 fF before). A first layout of the ECO (E3) had routed a new net beside the clock root at the default spacing and read 1.991 ns and a lead of 0.762 ns at the slow corner; it was not released (section Clock trunk spacing (E4) of the run record ECO 1: known write data for the first block after reset).
+The ``clk`` registers' mean is 1 to 2 ps later than in 1.0. The ECO's wires add capacitance to some clock nets, most of it as coupling below the extraction's 0.1 fF threshold, which is counted to ground: in the slow-corner SPEF the clock root ``clknet_0_clk`` has 4.6 fF more than in 1.0 (192 fF before) and ``clknet_6_41_0_clk``, a net without the trunks' non-default rule, 8.7 fF more (90 fF before). Pin by pin, no clock pin of 1.1 arrives more than 8.6 ps (slow), 5.2 ps (typical) or 3.2 ps (fast) later or earlier than in 1.0, and the macros' pins move by 0.2 ps at most (``make eco-clock-shift`` on R26's databases). A first layout of the ECO (E3) had routed a new net beside the clock root at the default spacing and read 1.991 ns and a lead of 0.762 ns at the slow corner; it was not released (section Clock trunk spacing (E4) of the run record ECO 1: known write data for the first block after reset).
 
 Release 1.0's figures follow. The insertion delay and the lead were measured on the released database, the layout of R22 (a clean clone of commit 86a5d0b), with ``make own-clock-corners OWN_DIR=build/svc/checks_corners`` on 2026-12-24, using the scripts of commit 0135629. It times each corner in a session of its own, with that corner's cell and SRAM Liberty only. The parasitics are those of sign-off, which is the nominal extraction at the typical corner with its capacitance scaled by 1.12 for slow and 0.88 for fast. The flow's ``final_typ.spef``, ``final_slow.spef`` and ``final_fast.spef`` were used, and they equal sign-off's own files except for the date line.
 

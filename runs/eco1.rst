@@ -303,6 +303,34 @@ net; no other clock net gains more than 4.2 fF. The ``clk`` registers' mean
 moves 2 ps at the slow corner with these. This blind spot of the check, and
 the clock nets without the rule, stay open.
 
+A second own check, ``make eco-clock-shift`` (``scripts/eco_clock_shift.py``,
+commit b2b437f), judges the effect instead of the cause. It compares every
+clock pin's arrival on the ECO's database with the release's at each corner,
+from the reports of ``make own-clock-corners`` (one corner a session), and
+fails when a pin moves by more than 0.02 ns, under a tenth of the ``clk``
+registers' 0.26 ns of skew, or when a pin is in only one of the reports. Its
+fault case moves one register's pin by 0.05 ns in a copy of the slow report,
+and the check fails on it. It was run on R26's databases on 25 December 2026,
+with the release's arrivals measured anew (``make own-clock-corners
+OWN_DIR=build/svc/checks_corners``, equal to the figures of the integration
+notes) and the ECO's from R26's own checks, but not yet inside a whole ``make
+signoff``. Shift of the ECO against the release, in ns:
+
+====== ================== =============== ================ ===========
+corner ``clk`` registers  largest         ``clk`` macros   ``pclk``,
+       mean               (register)                       ``tck``
+====== ================== =============== ================ ===========
+slow   +0.0020            +0.0086         -0.0002, +0.0002 0
+typ    +0.0013            +0.0052         -0.0002, +0.0001 0
+fast   +0.0007            +0.0032         -0.0001, +0.0002 0
+====== ================== =============== ================ ===========
+
+The largest shift is at a register of the seam blender
+(``u_seam_blend.delay_pixels[196]``, on the leaf net ``clknet_leaf_1505_clk``),
+and 27,772 of the 28,310 clock pins move by at most 5 ps at the slow corner.
+The coupling that the first check does not see therefore moves no clock pin
+of E4 by more than 8.6 ps.
+
 Extra DRC rules
 ---------------
 
@@ -486,6 +514,8 @@ Not done
 - The clock coupling check compares only the coupling that the SPEF lists;
   coupling below the extraction's 0.1 fF threshold is counted to ground and
   not compared, and clock nets without the non-default rule have no guard
-  (section Clock trunk spacing (E4)).
+  (section Clock trunk spacing (E4)). The clock shift check bounds the effect
+  (at most 8.6 ps on any clock pin of E4), but it has run on R26's databases
+  only, not yet inside a whole ``make signoff``.
 - The RTL comparison still rests on 20,000 random cycles for 816 of 90,175
   compare points in the bilinear filters (sign-off's note).
