@@ -370,13 +370,48 @@ run started at 01:08 on 25 December beside R26. extra1 (LU.a) ended with 0
 errors in 29.7 min. At about 02:06, while R26's sign-off ran its own DRC,
 the kernel stopped the run out of memory (its processes had the highest
 out-of-memory score, so that R26 would go on); the other parts have no
-result on E4. The latch-up rules (extra1 to extra4) judge wells, taps and
-devices, which the ECO's routing does not change, but they were not run
-whole on E4's GDS, and extra0 has never ended on any ECO GDS. The kit's extra
-rules therefore stay open for release 1.1, with the result per part as
-above: 0 errors in every part that ended (five on E3, one on E4), none run
-on E4 with all six parts. A run needs about 3 h and 24 GB alone, beside no
-sign-off.
+result on E4.
+
+D1 and D2: the extra rules on E4 alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+D1 is ``signoff run signoff/svc_eco1_drc.toml --only drc --out
+build/signoff/svc_eco1_drc`` on R26's database (E4, release 1.1), with
+nothing else on the machine but two minutes of the clock shift check's
+timing sessions, 25 December 2026, 05:53 to 09:08. Sign-off first held the
+GDS to the database (``gds/wires`` and ``gds/cells`` passed) and ran the
+kit's main deck in three parts and the extra rules in six, at most four
+KLayout processes at a time (about 22 GB in use when sampled). Every part but one
+ended, each with no marker in its report database:
+
+======= ================================== ============= ==========
+part    rules                              markers       time
+======= ================================== ============= ==========
+wells   main deck, NWell and nBuLay tables 0             19.5 min
+front   main deck, front-end tables        0             34.5 min
+back    main deck, metal and via tables    0             34.1 min
+extra1  LU.a                               0             25.2 min
+extra2  LU.d                               0             72.3 min
+extra3  LU.d1                              0             71.7 min
+extra4  LU.c, LU.c1                        0             94.8 min
+extra5  Metal1 to Metal5 and fill, Via1    0 (93 rules)  45.2 min
+        to Via4, slots
+extra0  179 rule outputs (wells, front     no result     stopped at
+        end, devices, pads, seal ring,                   180 min
+        MIM and others)
+======= ================================== ============= ==========
+
+extra0 runs on one thread in flat mode. It had not ended when sign-off's
+time-out stopped it after 180 minutes, three times the default at the
+patience of 3 that sign-off chose, so sign-off judged no rule: **drc error,
+SIGNOFF FAIL** for ``svc_eco1_drc`` (``runs/signoff_d1_drc_excerpt.txt``).
+The counts above are read from the kit deck's own logs and report databases
+of the parts that ended, not from a sign-off verdict. The main deck has
+passed on E4 inside R26's whole sign-off.
+
+``signoff/svc_eco1_drc.toml`` now sets ``patience = 12``, which gives each
+tool four times the time-out of D1 (commit eeb9154). D2 is the same command
+with it, on the same database, started at 09:10.
 
 Own checks on E1
 ----------------
@@ -509,8 +544,10 @@ that records it.
 Not done
 --------
 
-- The kit's extra DRC rules on E4's GDS: only LU.a has a result (0 errors);
-  extra0 (179 rule outputs) has ended on no ECO GDS (section Extra DRC rules).
+- The kit's extra DRC rules on E4's GDS have no sign-off verdict. In D1 the
+  main deck and five of the six extra parts ended with no marker, and extra0
+  (179 rule outputs, one thread) was stopped by the 180-minute time-out
+  (section Extra DRC rules). D2, with patience 12, has no result here.
 - The clock coupling check compares only the coupling that the SPEF lists;
   coupling below the extraction's 0.1 fF threshold is counted to ground and
   not compared, and clock nets without the non-default rule have no guard

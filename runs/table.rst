@@ -47,6 +47,7 @@ E3    ECO 1 on R24     --          --       +0.050   146,913    --              
 R25   make signoff     --          --       --       147,440    0 / 0             --    stopped in sign-off, for E4's fix
 R26   make signoff     +0.333      0        +0.053   147,440    0 / 0             0     4,242,428 final
 E4    ECO 1 on R26     --          --       +0.053   146,913    --                0     --
+D1    DRC of E4        --          --       --       --         --                --    extra rules: time-out, no verdict
 ===== ================ =========== ======== ======== ========== ================= ===== ===========================
 
 Areas include the 20 macros (1,126,706 um2). WNS and TNS at global route are
@@ -104,6 +105,9 @@ Records:
   check lines of the whole sign-offs of release 1.0 and of ECO 1 (E4,
   release 1.1) in R26; ``signoff_release11_excerpt.txt``: the check lines of
   the release run on E4.
+- ``signoff_d1_drc_excerpt.txt``: the output of run D1, sign-off's drc with
+  the kit's extra rules on E4's GDS, and the end lines of the kit deck's
+  parts that ended (``eco1.rst``, Extra DRC rules).
 - ``signoff.csv``: the main figures of the whole sign-off of R22 (``svc``,
   found again unchanged by R24 and R26) and of E4 (``svc_eco1``, R26), written by
   ``signoff run ... --record``; sign-off's record check compares later runs
