@@ -372,8 +372,8 @@ the kernel stopped the run out of memory (its processes had the highest
 out-of-memory score, so that R26 would go on); the other parts have no
 result on E4.
 
-D1 and D2: the extra rules on E4 alone
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+D1 to D3: the extra rules on E4 alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 D1 is ``signoff run signoff/svc_eco1_drc.toml --only drc --out
 build/signoff/svc_eco1_drc`` on R26's database (E4, release 1.1), with
@@ -411,7 +411,46 @@ passed on E4 inside R26's whole sign-off.
 
 ``signoff/svc_eco1_drc.toml`` now sets ``patience = 12``, which gives each
 tool four times the time-out of D1 (commit eeb9154). D2 is the same command
-with it, on the same database, started at 09:10.
+with it, on the same database, started at 09:10; it was stopped with that
+session before any part had ended, and has no result.
+
+D3 is the same command again, with the configuration of commit eeb9154, on
+the same database (GDS sha256 93d961ba...348b1, as in the excerpt), 25
+December 2026, 10:37 to 14:37. Beside it ran only a KLayout run of the kit's
+extra rule deck in deep mode, started at 11:14 as a fallback in case D3
+could not end within the session, using about one core; it was stopped
+unfinished at 14:38, once D3 had its verdict, and gave no result. Sign-off
+held the GDS to the database again and ran every part to its end:
+
+======= ================================== ============= ==========
+part    rules                              markers       time
+======= ================================== ============= ==========
+wells   main deck, NWell and nBuLay tables 0             16.3 min
+front   main deck, front-end tables        0             27.4 min
+back    main deck, metal and via tables    0             28.2 min
+extra1  LU.a                               0             25.9 min
+extra2  LU.d                               0             70.6 min
+extra3  LU.d1                              0             64.7 min
+extra4  LU.c, LU.c1                        0             89.3 min
+extra5  Metal1 to Metal5 and fill, Via1    0 (93 rules)  39.1 min
+        to Via4, slots
+extra0  179 rule outputs (wells, front     0 (194 rule   223.3 min
+        end, devices, pads, seal ring,     lines)
+        MIM and others)
+======= ================================== ============= ==========
+
+Sign-off's verdict: **drc PASS, 3 of 3 items** (``gds/wires``: 0 shapes of
+the database missing from the GDS; ``gds/cells``: 0 cells differ; ``deck``:
+862 KLayout rules run, 0 violations), 14,420 s, and SIGNOFF PARTIAL, since
+``--only drc`` leaves every other check out
+(``runs/signoff_d3_drc_excerpt.txt``). The kit's extra rules thus pass on
+release 1.1's GDS, the first whole run of them since R5; no rule is broken,
+so the ECO needs no fix for them. Sign-off notes what the run left out: the
+kit's SRAM macros are black boxes, not checked inside, and the density rules
+were not checked (``decks.density`` is not set in any configuration of the
+project). extra0 took 223 min on its one thread, 43 min more than the
+180-minute time-out of D1, in which it had shared the machine with the other
+parts for most of its time.
 
 Own checks on E1
 ----------------
@@ -544,10 +583,10 @@ that records it.
 Not done
 --------
 
-- The kit's extra DRC rules on E4's GDS have no sign-off verdict. In D1 the
-  main deck and five of the six extra parts ended with no marker, and extra0
-  (179 rule outputs, one thread) was stopped by the 180-minute time-out
-  (section Extra DRC rules). D2, with patience 12, has no result here.
+- The kit's density rules have not been run on E4's GDS: no configuration
+  of the project sets ``decks.density``, and sign-off notes in D3 that
+  density was not checked. The SRAM macros are the kit's black boxes in
+  every drc run.
 - The clock coupling check compares only the coupling that the SPEF lists;
   coupling below the extraction's 0.1 fF threshold is counted to ground and
   not compared, and clock nets without the non-default rule have no guard

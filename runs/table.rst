@@ -48,6 +48,8 @@ R25   make signoff     --          --       --       147,440    0 / 0           
 R26   make signoff     +0.333      0        +0.053   147,440    0 / 0             0     4,242,428 final
 E4    ECO 1 on R26     --          --       +0.053   146,913    --                0     --
 D1    DRC of E4        --          --       --       --         --                --    extra rules: time-out, no verdict
+D2    DRC of E4        --          --       --       --         --                --    stopped with the session
+D3    DRC of E4        --          --       --       --         --                0     extra rules: drc PASS
 ===== ================ =========== ======== ======== ========== ================= ===== ===========================
 
 Areas include the 20 macros (1,126,706 um2). WNS and TNS at global route are
@@ -108,6 +110,9 @@ Records:
 - ``signoff_d1_drc_excerpt.txt``: the output of run D1, sign-off's drc with
   the kit's extra rules on E4's GDS, and the end lines of the kit deck's
   parts that ended (``eco1.rst``, Extra DRC rules).
+- ``signoff_d3_drc_excerpt.txt``: the output of run D3, the same command
+  with patience 12 (drc PASS), and the end lines of every part of the kit
+  deck (``eco1.rst``, Extra DRC rules).
 - ``signoff.csv``: the main figures of the whole sign-off of R22 (``svc``,
   found again unchanged by R24 and R26) and of E4 (``svc_eco1``, R26), written by
   ``signoff run ... --record``; sign-off's record check compares later runs

@@ -18,7 +18,7 @@ Both releases are rebuilt and signed off by one `make signoff` on a clean clone 
 | release run | SIGNOFF PASS on E4 (R26's database, commit 551a811): 31 checks passed, among them lock (the locked limits compared) and record, 61 min (`runs/signoff_release11_excerpt.txt`) | SIGNOFF PASS on R22 (`runs/signoff_release_excerpt.txt`) |
 | own checks, view checks, fault cases | pass (R26): scan shift, MBIST, reset, utilization 62.0%, skew 0.263 ns, hold buffers 0.55%, stitching 2.58%, bench figures, views, clock coupling, insertion delay at three corners | pass (R22, R23, R24, R26) |
 | bench in four states | 12 of 12 pass; 12 of 12 from each of three random starts | 8 of 12 runs fail (unknown rows); two-state runs pass |
-| kit's extra DRC rules | open: run D1 on E4's GDS, alone: the main deck and five of the six extra parts ended with no marker, but the part with 179 rule outputs (one thread) was stopped by sign-off's 180-minute time-out, so sign-off judged no rule (drc error, `runs/signoff_d1_drc_excerpt.txt`); D2, with patience 12, has no result in this commit | last run whole on R5 |
+| kit's extra DRC rules | drc PASS on E4's GDS in run D3 (`signoff run signoff/svc_eco1_drc.toml --only drc`, patience 12, 240 min): 862 KLayout rules of the main deck and the extra rules, 0 markers (`runs/signoff_d3_drc_excerpt.txt`); D1 had stopped at the 180-minute time-out with no verdict | last run whole on R5 |
 
 1.1 changes no port, pin, pin order, outline, placed cell or clock tree cell of 1.0 (sign-off's frozen check), so 1.0's floorplan, integration notes and port budgets hold; the hand-off views of 1.1 come from `make handoff`. The first ECO layout, E3, was signed off too (R24), but its router ran one new net beside the clock root at the default spacing, 46 fF of coupling; E4 holds the trunks' spacing, and E3 was not released (`runs/eco1.rst`, Clock trunk spacing (E4)).
 
@@ -46,7 +46,7 @@ Release 1.1 is layout E4 in R26 (`make signoff` on a clean clone of commit 551a8
 | slew, capacitance, fanout | within limits | 37 of 37 items | 37 of 37 | pass |
 | crossings bounded and listed | every crossing | 17 of 17, 33 of 33 (constrained), 3 of 3 (exceptions) | the same | pass |
 | DRC (kit's main deck), LVS, antenna, routing | clean | clean | clean | pass |
-| kit's extra DRC rules | clean | no sign-off verdict: in D1 the single-thread part with 179 rule outputs did not end within the 180-minute time-out; the other five extra parts and the main deck ended with no marker | not run since R5 | open (`signoff/pending`) |
+| kit's extra DRC rules | clean | 0 markers, drc PASS (run D3 on R26's database, commit eeb9154's configuration; the single-thread part with 179 rule outputs took 223 min); SRAM macros are the kit's black boxes, density not checked | not run since R5 | pass |
 | ECO: frozen ports, pins, pin order, outline, placement, clock tree | unchanged | 0 changes each | -- | pass |
 | ECO: cells added, removed, moved; nets rerouted | <= 70, 0, 0; <= 180 | 59, 0, 0; 167 | -- | pass |
 | clock trunk coupling added by the ECO | <= 2 fF on any net with the non-default rule (own target) | +0.00 fF of listed coupling (E3: +45.95 fF) | -- | pass (own check; coupling under 0.1 fF not compared) |
@@ -74,18 +74,19 @@ Release 1.1 is layout E4 in R26 (`make signoff` on a clean clone of commit 551a8
 
 ## State
 
-Closed: the specification, interface and review table; the RTL at size, frozen; the testbench with its reference model; constraints for `func`, `shift`, `capture` and `mbist`; floorplan, grid, placement, scan order, clock trees, routing with no global-route overflow, a three-round ECO on sign-off's parasitics, and GDS; the whole sign-off with SIGNOFF PASS; the hand-off views and their checks; the project's own checks, each seen to fail on a bad input; ECO 1 (release 1.1) with its own whole sign-off and release run, both SIGNOFF PASS, and the four-state bench runs passing whole.
+Closed: the specification, interface and review table; the RTL at size, frozen; the testbench with its reference model; constraints for `func`, `shift`, `capture` and `mbist`; floorplan, grid, placement, scan order, clock trees, routing with no global-route overflow, a three-round ECO on sign-off's parasitics, and GDS; the whole sign-off with SIGNOFF PASS; the hand-off views and their checks; the project's own checks, each seen to fail on a bad input; ECO 1 (release 1.1) with its own whole sign-off and release run, both SIGNOFF PASS, the four-state bench runs passing whole, and sign-off's drc with the kit's extra rules on its GDS (run D3, drc PASS).
 
-Open (`signoff/pending`; the first three are the project's own rows): the split-block cost at P = 4 (130 cycles a block at P = 2 when every block splits, within the goal; the halves alone take 66 at P = 4), the fill-to-pixel bound at P = 4 (at most 13 cycles at P = 2 by measurement, not by proof; 16 at P = 4 in a scratch run), and placed hold at -0.561 ns before the clock tree (repaired after it; sign-off hold +0.053 ns). The fourth row is sign-off's drc of the kit's extra rules on release 1.1's GDS (`svc_eco1_drc`): in run D1, alone on the machine, every part but one ended with no marker, and the part with 179 rule outputs, which runs on one thread, was stopped by sign-off's 180-minute time-out with no result; the configuration now sets patience 12, and D2 with it has no result in this commit. Open besides: the clock coupling check sees only the coupling that the SPEF lists, not coupling under 0.1 fF that the extraction counts to ground (the clock root gains 4.6 fF of capacitance in 1.1, 2.4%), and clock nets without the non-default rule have no spacing guard in the ECO's routing; the own clock shift check bounds their effect at 8.6 ps on any clock pin, but has run only on R26's databases, not inside a whole `make signoff` (`runs/eco1.rst`); sign-off's RTL comparison rests on random simulation for 816 compare points (818 in 1.0) in the bilinear filters; the worst setup path (+0.073 ns) runs through a size-1 gate that takes 1.388 ns (`runs/closure_signoff.rst`).
+Open (`signoff/pending`): the split-block cost at P = 4 (130 cycles a block at P = 2 when every block splits, within the goal; the halves alone take 66 at P = 4), the fill-to-pixel bound at P = 4 (at most 13 cycles at P = 2 by measurement, not by proof; 16 at P = 4 in a scratch run), and placed hold at -0.561 ns before the clock tree (repaired after it; sign-off hold +0.053 ns). Open besides: the kit's density rules, which no configuration of the project runs (sign-off notes that density was not checked); the clock coupling check sees only the coupling that the SPEF lists, not coupling under 0.1 fF that the extraction counts to ground (the clock root gains 4.6 fF of capacitance in 1.1, 2.4%), and clock nets without the non-default rule have no spacing guard in the ECO's routing; the own clock shift check bounds their effect at 8.6 ps on any clock pin, but has run only on R26's databases, not inside a whole `make signoff` (`runs/eco1.rst`); sign-off's RTL comparison rests on random simulation for 816 compare points (818 in 1.0) in the bilinear filters; the worst setup path (+0.073 ns) runs through a size-1 gate that takes 1.388 ns (`runs/closure_signoff.rst`).
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`, the last commit of the records below. Its layout is E4, which R26 built from commit 551a811 on release 1.0's database; the commits after 551a811 change no input of either layout (records, excerpts and documents). Every figure of release 1.1 in this README comes from R26 unless a row names another run.
+Release 1.1 is the commit tagged `v1.1`, the last commit of the records below. Its layout is E4, which R26 built from commit 551a811 on release 1.0's database; the commits after 551a811 change no input of either layout (records, excerpts and documents). The clock shift check and the runs of the kit's extra DRC rules (D1 to D3) came after the tag, on the same database; they change no input of the layout either. Every figure of release 1.1 in this README comes from R26 unless a row names another run.
 
 - Verdicts: whole sign-off of `svc_eco1` in R26 SIGNOFF PASS (29 checks passed, among them frozen and goals); release run `signoff run signoff/svc_eco1.toml --release` on R26's database SIGNOFF PASS (31 passed, among them lock and record; `runs/signoff_release11_excerpt.txt`); `make signoff` of R26 passed with both sign-offs and every own check, view check and fault case, among them the netlist simulations of scan shift and MBIST on the ECO's netlist, the four-state reset check, the bench runs in four states and from random starts, and the clock coupling check.
 - Views (`make handoff`, into `build/svc_eco1/handoff`, not committed): the same set as 1.0's, each checked the same way; the LEF abstract, pin order and scan chain description equal 1.0's byte for byte in R26, since ports, pins and chains are frozen.
 - Signed off: the same modes, corners and clocks as 1.0.
-- Open, with figures: the kit's extra DRC rules on 1.1's GDS (D1: the main deck and five of six extra parts with no marker; the part with 179 rule outputs stopped by the 180-minute time-out, so no sign-off verdict); the clock coupling that the own check does not see (coupling under 0.1 fF, clock nets without the non-default rule), whose effect the clock shift check bounds at 8.6 ps a clock pin (run on R26's databases, not yet inside `make signoff`); 816 compare points of the RTL comparison on random simulation; the first three rows of `signoff/pending`, unchanged from 1.0.
+- Kit's extra DRC rules: `signoff run signoff/svc_eco1_drc.toml --only drc` on R26's database (run D3, 25 December 2026, configuration of commit eeb9154 with patience 12) gave drc PASS, 3 of 3 items, 862 KLayout rules with 0 markers, in 240 min (`runs/signoff_d3_drc_excerpt.txt`, `runs/eco1.rst`, Extra DRC rules). The first try, D1, without the patience setting, was stopped by the 180-minute time-out in the part with 179 rule outputs, which runs on one thread and took 223 min in D3.
+- Open, with figures: the kit's density rules, not run; the clock coupling that the own check does not see (coupling under 0.1 fF, clock nets without the non-default rule), whose effect the clock shift check bounds at 8.6 ps a clock pin (run on R26's databases, not yet inside `make signoff`); 816 compare points of the RTL comparison on random simulation; the three rows of `signoff/pending`, unchanged from 1.0.
 
 ## Release 1.0
 
@@ -110,7 +111,7 @@ It runs `signoff run signoff/svc.toml --only lock,design,bench,coverage,mutants`
 
 CI also applies the ECO's patches (`make eco-sources`), runs `signoff run signoff/svc_eco1.toml --only lock,design,bench` on the patched copy, and runs the twelve bench runs in four states on it with their fault case.
 
-The sign-off of the block is `make signoff`: every stage of release 1.0 from a clean checkout, the routed timing of each mode and corner, the hand-off views, `signoff run signoff/svc.toml` whole, the own checks (among them the scan shift and MBIST simulations of the final netlist) and the view checks with their fault cases; then the ECO stage on that database, its views, `signoff run signoff/svc_eco1.toml` whole, and the same own checks and view checks on the ECO's database, with the bench runs in four states and from random starts on the patched sources, the clock coupling check (no clock trunk net gains more than 2 fF of coupling from the ECO's wires) with its fault case, the insertion delay and macro clock lead at three corners, and the clock shift check (no clock pin of the ECO's database more than 0.02 ns from the release's arrival at any corner) with its fault case. It fails unless both sign-offs say SIGNOFF PASS and every check passes. `make handoff` writes the views of the ECO's database into `build/svc_eco1/handoff` (the release's into `build/svc/handoff` come from `make views`). The kit's extra DRC rules run on the ECO's GDS with `signoff run signoff/svc_eco1_drc.toml --only drc`, which needs about 24 GB and more than 3 hours, beside no other sign-off. Other targets: `make synth floorplan place cts global-route route eco final routed-timing views`, `make eco-sources eco-synth eco-functional eco-repair eco-final eco-routed-timing eco-picture eco-own-checks eco-clock-coupling eco-clock-corners eco-clock-shift`, `make bench-four-state bench-random-start` (with `DESIGN_JSON`), `make own-checks own-checks-faults handoff-checks handoff-checks-faults`, `make floorplan-picture congestion-picture`.
+The sign-off of the block is `make signoff`: every stage of release 1.0 from a clean checkout, the routed timing of each mode and corner, the hand-off views, `signoff run signoff/svc.toml` whole, the own checks (among them the scan shift and MBIST simulations of the final netlist) and the view checks with their fault cases; then the ECO stage on that database, its views, `signoff run signoff/svc_eco1.toml` whole, and the same own checks and view checks on the ECO's database, with the bench runs in four states and from random starts on the patched sources, the clock coupling check (no clock trunk net gains more than 2 fF of coupling from the ECO's wires) with its fault case, the insertion delay and macro clock lead at three corners, and the clock shift check (no clock pin of the ECO's database more than 0.02 ns from the release's arrival at any corner) with its fault case. It fails unless both sign-offs say SIGNOFF PASS and every check passes. `make handoff` writes the views of the ECO's database into `build/svc_eco1/handoff` (the release's into `build/svc/handoff` come from `make views`). The kit's extra DRC rules run on the ECO's GDS with `signoff run signoff/svc_eco1_drc.toml --only drc`, which took 240 min in D3 with about 27 GB in use when sampled, beside no other sign-off. Other targets: `make synth floorplan place cts global-route route eco final routed-timing views`, `make eco-sources eco-synth eco-functional eco-repair eco-final eco-routed-timing eco-picture eco-own-checks eco-clock-coupling eco-clock-corners eco-clock-shift`, `make bench-four-state bench-random-start` (with `DESIGN_JSON`), `make own-checks own-checks-faults handoff-checks handoff-checks-faults`, `make floorplan-picture congestion-picture`.
 
 ## Tools
 
