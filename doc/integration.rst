@@ -246,6 +246,7 @@ Known limits of this build
 
 - The build has two output pixels per cycle (``PIXELS_PER_CYCLE`` = 2), chosen by cell count. Four pixels per cycle would need 169,116 cells at synthesis, far above the planned 105,000 and above the size of about 150,000 cells at which the whole sign-off runs. A whole block takes 129 cycles, so the block composes four 1920x1080 views at about 30 frames/s, or two at 60.
 - A camera rotated by 20 degrees at unit scale splits every block into halves, which took 130 cycles a block in the rotated run, about 30 frames/s for four such views. This is a limit of the architecture (two-block windows of 64 x 16 pixels).
+- The GDS carries no metal fill, and the kit's density rules have not been run on it (sign-off's drc of release 1.1 notes that density was not checked). The SoC's fill and its density check cover the block's area. The kit's main and extra DRC rules pass on release 1.1's GDS (run D3 in the run records, section ECO 1), with the SRAM macros taken as the kit's black boxes.
 
 The rows still open in ``signoff/pending`` stand as follows. They are the project's own: none is a check of sign-off, whose whole run passed on R22.
 

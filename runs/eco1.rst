@@ -585,8 +585,9 @@ Not done
 
 - The kit's density rules have not been run on E4's GDS: no configuration
   of the project sets ``decks.density``, and sign-off notes in D3 that
-  density was not checked. The SRAM macros are the kit's black boxes in
-  every drc run.
+  density was not checked. The block has no metal fill; the integration
+  notes leave fill and the density check to the SoC. The SRAM macros are the
+  kit's black boxes in every drc run.
 - The clock coupling check compares only the coupling that the SPEF lists;
   coupling below the extraction's 0.1 fF threshold is counted to ground and
   not compared, and clock nets without the non-default rule have no guard

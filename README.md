@@ -76,7 +76,7 @@ Release 1.1 is layout E4 in R26 (`make signoff` on a clean clone of commit 551a8
 
 Closed: the specification, interface and review table; the RTL at size, frozen; the testbench with its reference model; constraints for `func`, `shift`, `capture` and `mbist`; floorplan, grid, placement, scan order, clock trees, routing with no global-route overflow, a three-round ECO on sign-off's parasitics, and GDS; the whole sign-off with SIGNOFF PASS; the hand-off views and their checks; the project's own checks, each seen to fail on a bad input; ECO 1 (release 1.1) with its own whole sign-off and release run, both SIGNOFF PASS, the four-state bench runs passing whole, and sign-off's drc with the kit's extra rules on its GDS (run D3, drc PASS).
 
-Open (`signoff/pending`): the split-block cost at P = 4 (130 cycles a block at P = 2 when every block splits, within the goal; the halves alone take 66 at P = 4), the fill-to-pixel bound at P = 4 (at most 13 cycles at P = 2 by measurement, not by proof; 16 at P = 4 in a scratch run), and placed hold at -0.561 ns before the clock tree (repaired after it; sign-off hold +0.053 ns). Open besides: the kit's density rules, which no configuration of the project runs (sign-off notes that density was not checked); the clock coupling check sees only the coupling that the SPEF lists, not coupling under 0.1 fF that the extraction counts to ground (the clock root gains 4.6 fF of capacitance in 1.1, 2.4%), and clock nets without the non-default rule have no spacing guard in the ECO's routing; the own clock shift check bounds their effect at 8.6 ps on any clock pin, but has run only on R26's databases, not inside a whole `make signoff` (`runs/eco1.rst`); sign-off's RTL comparison rests on random simulation for 816 compare points (818 in 1.0) in the bilinear filters; the worst setup path (+0.073 ns) runs through a size-1 gate that takes 1.388 ns (`runs/closure_signoff.rst`).
+Open (`signoff/pending`): the split-block cost at P = 4 (130 cycles a block at P = 2 when every block splits, within the goal; the halves alone take 66 at P = 4), the fill-to-pixel bound at P = 4 (at most 13 cycles at P = 2 by measurement, not by proof; 16 at P = 4 in a scratch run), and placed hold at -0.561 ns before the clock tree (repaired after it; sign-off hold +0.053 ns). Open besides: the kit's density rules, which no configuration of the project runs (sign-off notes that density was not checked; the block has no metal fill, so the SoC's fill and density check cover it, as the integration notes say); the clock coupling check sees only the coupling that the SPEF lists, not coupling under 0.1 fF that the extraction counts to ground (the clock root gains 4.6 fF of capacitance in 1.1, 2.4%), and clock nets without the non-default rule have no spacing guard in the ECO's routing; the own clock shift check bounds their effect at 8.6 ps on any clock pin, but has run only on R26's databases, not inside a whole `make signoff` (`runs/eco1.rst`); sign-off's RTL comparison rests on random simulation for 816 compare points (818 in 1.0) in the bilinear filters; the worst setup path (+0.073 ns) runs through a size-1 gate that takes 1.388 ns (`runs/closure_signoff.rst`).
 
 ## Release 1.1
 
@@ -86,7 +86,7 @@ Release 1.1 is the commit tagged `v1.1`, the last commit of the records below. I
 - Views (`make handoff`, into `build/svc_eco1/handoff`, not committed): the same set as 1.0's, each checked the same way; the LEF abstract, pin order and scan chain description equal 1.0's byte for byte in R26, since ports, pins and chains are frozen.
 - Signed off: the same modes, corners and clocks as 1.0.
 - Kit's extra DRC rules: `signoff run signoff/svc_eco1_drc.toml --only drc` on R26's database (run D3, 25 December 2026, configuration of commit eeb9154 with patience 12) gave drc PASS, 3 of 3 items, 862 KLayout rules with 0 markers, in 240 min (`runs/signoff_d3_drc_excerpt.txt`, `runs/eco1.rst`, Extra DRC rules). The first try, D1, without the patience setting, was stopped by the 180-minute time-out in the part with 179 rule outputs, which runs on one thread and took 223 min in D3.
-- Open, with figures: the kit's density rules, not run; the clock coupling that the own check does not see (coupling under 0.1 fF, clock nets without the non-default rule), whose effect the clock shift check bounds at 8.6 ps a clock pin (run on R26's databases, not yet inside `make signoff`); 816 compare points of the RTL comparison on random simulation; the three rows of `signoff/pending`, unchanged from 1.0.
+- Open, with figures: the kit's density rules, not run (no metal fill in the block); the clock coupling that the own check does not see (coupling under 0.1 fF, clock nets without the non-default rule), whose effect the clock shift check bounds at 8.6 ps a clock pin (run on R26's databases, not yet inside `make signoff`); 816 compare points of the RTL comparison on random simulation; the three rows of `signoff/pending`, unchanged from 1.0.
 
 ## Release 1.0
 
