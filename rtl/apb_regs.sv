@@ -23,7 +23,7 @@ module apb_regs (
   input  logic                         core_busy,       // core domain
   input  logic                         done_request,    // core domain
   input  logic                         done_tag,        // held while done_request is high
-  input  logic                         done_aborted,
+  input  logic                         done_aborted,    // also high while the core runs MBIST
   input  svc_pkg::frame_errors_t       done_errors,
   output logic                         done_ack
 );
@@ -211,6 +211,7 @@ module apb_regs (
   logic start_accept;
   logic done_take;
   logic done_discard;
+  logic start_taken;
   logic core_lost;
 
   assign config_locked = pending || busy_sync;
@@ -219,6 +220,10 @@ module apb_regs (
   assign start_accept = start_write && !pending && !running && !busy_sync && config_valid;
   assign done_take = done_request_sync && !done_ack && running && done_tag == start_tag;
   assign done_discard = done_request_sync && !done_ack && !done_take;
+
+  // The abort flag is high while the core runs MBIST. An MBIST grant can take the core while
+  // a start is still crossing, and its busy must then leave that start pending.
+  assign start_taken = pending && busy_sync && !done_aborted;
 
   // Busy falls while running without a done only when the core was reset.
   assign core_lost = running && !busy_sync && !done_take;
@@ -234,7 +239,7 @@ module apb_regs (
       if (start_accept) begin
         pending <= 1'b1;
         start_tag <= !start_tag;
-      end else if (pending && busy_sync) begin
+      end else if (start_taken) begin
         pending <= 1'b0;
         running <= 1'b1;
       end else if (done_take || core_lost) begin

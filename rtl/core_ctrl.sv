@@ -36,6 +36,7 @@ module core_ctrl (
 
   localparam int CHECK_CYCLES = 4;
   localparam int ABORT_SETTLE_CYCLES = 4;   // frame_abort reaches every unit before idle counts
+  localparam int MBIST_SETTLE_CYCLES = 6;   // busy low for 80 ns before a waiting start raises it
 
   typedef enum logic [2:0] {
     IDLE,
@@ -137,13 +138,17 @@ module core_ctrl (
   assign frame_cfg = frame_cfg_t'(shadow);
 
   // FRAME STATE
-  logic [1:0] count;
+  logic [2:0] count;
   logic       torn;
   logic       check_passed;
   logic       drained;
+  logic       mbist_start;
+  logic       abort_start;
 
-  assign check_passed = count == 2'(CHECK_CYCLES - 1) && start_sync && !torn;
-  assign drained = count == 2'(ABORT_SETTLE_CYCLES - 1) && rd_idle && wr_idle;
+  assign check_passed = count == 3'(CHECK_CYCLES - 1) && start_sync && !torn;
+  assign drained = count == 3'(ABORT_SETTLE_CYCLES - 1) && rd_idle && wr_idle;
+  assign mbist_start = state == IDLE && !start_sync && mbist_wanted;
+  assign abort_start = state == RUN && !frame_written && abort_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,8 +159,6 @@ module core_ctrl (
       frame_start <= 1'b0;
       frame_abort <= 1'b0;
       done_request <= 1'b0;
-      done_tag <= 1'b0;
-      done_aborted <= 1'b0;
       mbist_grant <= 1'b0;
     end else begin
       frame_start <= 1'b0;
@@ -166,7 +169,6 @@ module core_ctrl (
           torn <= 1'b0;
           if (start_sync) begin
             state <= CHECK;
-            done_tag <= start_tag;
           end else if (mbist_wanted) begin
             state <= MBIST;
             busy <= 1'b1;
@@ -175,7 +177,7 @@ module core_ctrl (
         end
 
         CHECK: begin
-          count <= count + 2'd1;
+          count <= count + 3'd1;
           if (!start_sync) begin
             torn <= 1'b1;
           end
@@ -183,8 +185,7 @@ module core_ctrl (
             state <= RUN;
             busy <= 1'b1;
             frame_start <= 1'b1;
-            done_aborted <= 1'b0;
-          end else if (count == 2'(CHECK_CYCLES - 1)) begin
+          end else if (count == 3'(CHECK_CYCLES - 1)) begin
             state <= IDLE;
           end
         end
@@ -197,13 +198,12 @@ module core_ctrl (
           end else if (abort_sync) begin
             state <= DRAIN;
             frame_abort <= 1'b1;
-            done_aborted <= 1'b1;
           end
         end
 
         DRAIN: begin
-          if (count != 2'(ABORT_SETTLE_CYCLES - 1)) begin
-            count <= count + 2'd1;
+          if (count != 3'(ABORT_SETTLE_CYCLES - 1)) begin
+            count <= count + 3'd1;
           end
           if (drained) begin
             state <= DONE;
@@ -226,11 +226,19 @@ module core_ctrl (
           end
         end
 
+        // A start that the APB side accepted while the run was granted waits through the
+        // settle time, so that the APB side sees busy fall before it rises for the frame.
         MBIST: begin
-          if (!mbist_wanted && !mbist_active) begin
-            state <= IDLE;
-            busy <= 1'b0;
-            mbist_grant <= 1'b0;
+          if (mbist_grant) begin
+            if (!mbist_wanted && !mbist_active) begin
+              busy <= 1'b0;
+              mbist_grant <= 1'b0;
+            end
+          end else begin
+            count <= count + 3'd1;
+            if (count == 3'(MBIST_SETTLE_CYCLES - 1)) begin
+              state <= IDLE;
+            end
           end
         end
 
@@ -241,12 +249,28 @@ module core_ctrl (
     end
   end
 
+  // DONE DATA
+  // The tag, abort flag and errors have no reset, because the APB side can still take a done
+  // for up to two of its cycles after a core reset has cleared the request. The abort flag is
+  // also set for an MBIST run, so that the APB side does not take that busy for its start.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start_sync) begin
+      done_tag <= start_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == CHECK && check_passed) begin
+      done_aborted <= 1'b0;
+    end else if (mbist_start || abort_start) begin
+      done_aborted <= 1'b1;
+    end
+  end
+
   // STICKY ERRORS
   // Updated only while the frame runs, so they are steady while done_request is high.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      done_errors <= '0;
-    end else if (frame_start) begin
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
       done_errors <= '0;
     end else if (state == RUN || state == DRAIN) begin
       done_errors.read_error <= done_errors.read_error || read_error;

@@ -122,8 +122,12 @@ module jtag_tap #(
   end
 
   // MBIST RESULTS
+  // A done is copied only after it was seen low while a run was requested, because the core
+  // keeps the done of a run from before a TAP reset. The status bit is set with the copy, so
+  // that it never shows beside the fail bits of an earlier run.
   logic        done_sync;
-  logic        done_seen;
+  logic        done_armed;
+  logic        done;
   logic [19:0] fail;
 
   sync_bit u_done_sync (
@@ -135,12 +139,19 @@ module jtag_tap #(
 
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
-      done_seen <= 1'b0;
+      done_armed <= 1'b0;
+      done <= 1'b0;
       fail <= '1;
     end else begin
-      done_seen <= done_sync;
-      if (done_sync && !done_seen) begin
+      if (done_sync && done_armed) begin
+        done_armed <= 1'b0;
+        done <= 1'b1;
         fail <= mbist_result;
+      end else if (!done_sync) begin
+        done <= 1'b0;
+        if (mbist_request) begin
+          done_armed <= 1'b1;
+        end
       end
     end
   end
@@ -163,7 +174,7 @@ module jtag_tap #(
       if (select_idcode) begin
         dr_shift_next = IDCODE;
       end else if (select_status) begin
-        dr_shift_next = {11'd0, fail, done_sync};
+        dr_shift_next = {11'd0, fail, done};
       end else begin
         dr_shift_next = 32'd0;
       end

@@ -7,7 +7,7 @@ module mbist_ctrl (
   input  logic                run_grant,
   output logic                run_active,
   output logic                done,
-  output logic [19:0]         result,          // fail per macro, held while done is high
+  output logic [19:0]         result,          // fail per macro, held while done is high and through rst_n
   input  logic [19:0]         macro_fail,
   output svc_pkg::mbist_cmd_t window_cmd,
   output svc_pkg::mbist_cmd_t mesh_cmd
@@ -78,7 +78,6 @@ module mbist_ctrl (
       bist_en <= 1'b0;
       run_active <= 1'b0;
       done <= 1'b0;
-      result <= '1;
     end else begin
       if (!request_sync) begin
         served <= 1'b0;
@@ -139,7 +138,6 @@ module mbist_ctrl (
             state <= EXIT;
             bist_en <= 1'b0;
             wait_count <= 3'd0;
-            result <= macro_fail;
             done <= 1'b1;
           end
         end
@@ -156,6 +154,15 @@ module mbist_ctrl (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // RESULT
+  // Not reset, because the TAP can still copy it for up to two of its cycles after a core
+  // reset has cleared done.
+  always_ff @(posedge clk) begin
+    if (state == DRAIN && !stop_run && wait_count == 3'(DRAIN_CYCLES - 1)) begin
+      result <= macro_fail;
     end
   end
 

@@ -75,12 +75,12 @@ reason = "frame tag and configuration, held while the start request is high and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_ctrl.done_tag*", "u_core_ctrl.done_aborted*", "u_core_ctrl.done_errors*"]
-reason = "tag, abort flag and errors of a done, held while the done request is high and taken under the synchronised request"
+reason = "tag, abort flag and errors of a done, held while the done request is high and through a core reset, and taken under the synchronised request; the abort flag is also high while MBIST runs and is then read under the synchronised busy, and it changes only as busy rises after busy has been low for at least 80 ns"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist_ctrl.result*"]
-reason = "per-macro results, held while MBIST done is high and copied when the synchronised done rises"
+reason = "per-macro results, held while MBIST done is high and through a core reset, and copied when the synchronised done rises after the TAP has seen it low with its run requested; the status done bit is set with the copy"
 
 [[crossing]]
 scheme = "static"
