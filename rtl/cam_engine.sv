@@ -107,15 +107,19 @@ module cam_engine
   logic [7:0]       queue_not_full;
   logic [7:0]       beat_target;
   logic [7:0]       second_target;
-  logic             beat_room;
-  logic             second_room;
+  logic [7:0]       beat_done;        // words of the head already queued
+  logic [7:0]       second_done;      // words of the beat behind it already queued
+  logic [7:0]       beat_word;
+  logic [7:0]       second_word;
+  logic [7:0]       beat_taken;
+  logic [7:0]       second_taken;
   logic             second_joins;
   logic             slot_accepts_beat;
 
   assign beat_bank = beat_row[1:0] + {beat_col[0], 1'b0};
   assign second_bank = second_row[1:0] + {second_col[0], 1'b0};
 
-  // A macro takes the head's word when the head writes it, and otherwise the second beat's.
+  // A macro takes the head's word while the head still has one for it, and otherwise the second beat's.
   always_comb begin
     for (int m = 0; m < 8; m++) begin
       logic [1:0] offset;
@@ -125,7 +129,7 @@ module cam_engine
       second_offset = 2'(m >> 1) - second_bank;
       beat_target[m] = (offset[1] == 1'b0);
       second_target[m] = (second_offset[1] == 1'b0);
-      if (beat_target[m]) begin
+      if (beat_target[m] && !beat_done[m]) begin
         queue_push_addr[m] = {beat_slot, beat_row[3:2], beat_col, offset[0]};
         queue_push_data[m] = beat_data[64 * (2 * offset[0] + m % 2) +: 64];
       end else begin
@@ -135,16 +139,34 @@ module cam_engine
     end
   end
 
-  assign beat_room = &(queue_not_full | ~beat_target);
-  assign beat_move = beat_valid && slot_accepts_beat && beat_room;
+  // Each macro queue takes one word a cycle, from the head or else from the beat behind it when
+  // both fill the same part, and a beat leaves once all its words are queued. Where a window row
+  // changes, two neighbouring beats share two macros, and the other macros then need not wait.
+  assign second_joins = second_valid && (second_slot == beat_slot) && !beat_last;
+  assign beat_word = {8{beat_valid && slot_accepts_beat}} & beat_target & ~beat_done;
+  assign second_word = {8{second_joins && slot_accepts_beat}} & second_target & ~second_done;
+  assign queue_push = queue_not_full & (beat_word | second_word);
+  assign beat_taken = queue_push & beat_word;
+  assign second_taken = queue_push & ~beat_word;
 
-  // The beat behind the head moves with it when both fill the same part and use different
-  // macros, so that beats held while their slot was read drain faster than the read port
-  // brings new ones.
-  assign second_room = &(queue_not_full | ~second_target);
-  assign second_joins = second_valid && (second_slot == beat_slot) && !beat_last && ((beat_target & second_target) == '0);
-  assign second_move = beat_move && second_joins && second_room;
-  assign queue_push = ({8{beat_move}} & beat_target) | ({8{second_move}} & second_target);
+  assign beat_move = beat_valid && slot_accepts_beat && ((beat_word & ~beat_taken) == '0);
+  assign second_move = beat_move && second_joins && ((second_word & ~second_taken) == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_done <= '0;
+      second_done <= '0;
+    end else if (frame_start || second_move) begin
+      beat_done <= '0;
+      second_done <= '0;
+    end else if (beat_move) begin
+      beat_done <= second_done | second_taken;
+      second_done <= '0;
+    end else begin
+      beat_done <= beat_done | beat_taken;
+      second_done <= second_done | second_taken;
+    end
+  end
 
   // SLOT STATES
   slot_state_t [1:0] slot_state;
@@ -565,6 +587,7 @@ module cam_engine
   logic       latency_armed;
   logic       latency_slot;
   logic       latency_taken;
+  logic       armed_take;
   logic [4:0] latency_count;
   logic [7:0] content_valid;
   logic [7:0][5:0] content_addr;
@@ -577,6 +600,10 @@ module cam_engine
   logic              read_check_slot;
 
   assign fill_arrival = fill_valid && !fill_held;
+
+  // Only the first group of the armed part ends the wait. A first group of a part that this engine
+  // is not used in can be taken meanwhile, and must not stop the restarts.
+  assign armed_take = group_take && grp_first && grp_used && (grp_slot == latency_slot);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -613,12 +640,12 @@ module cam_engine
       latency_taken <= 1'b0;
       latency_count <= 5'd1;
     end else if (latency_armed) begin
-      if (!latency_taken && slot_filled[latency_slot] && !group_take) begin
+      if (!latency_taken && slot_filled[latency_slot] && !armed_take) begin
         latency_count <= 5'd1;
       end else begin
         latency_count <= latency_count + 1'b1;
       end
-      if (group_take && grp_first) begin
+      if (armed_take) begin
         latency_taken <= 1'b1;
       end
       if (pix_valid && filter_first[FILTER_STAGES-1]) begin

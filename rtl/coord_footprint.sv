@@ -493,11 +493,26 @@ module coord_footprint #(
   end
 
   // ASSERTIONS
+  // After an abort the part can stay offered until the next frame_start, while the next start's
+  // shadow copy changes the clamp limits under it. The queue drops it then, so the checks on the
+  // offered part hold only while the frame runs.
+  logic frame_running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_running <= 1'b0;
+    end else if (frame_start) begin
+      frame_running <= 1'b1;
+    end else if (frame_abort) begin
+      frame_running <= 1'b0;
+    end
+  end
+
   a_result_held: assert property (@(posedge clk) disable iff (!rst_n)
-    part_valid && !part_ready |=> $stable(part_x0) && $stable(part_y0) && $stable(part_rows) && $stable(part_beats));
+    frame_running && part_valid && !part_ready |=> $stable(part_x0) && $stable(part_y0) && $stable(part_rows) && $stable(part_beats));
   a_fit_rows: assert property (@(posedge clk) disable iff (!rst_n)
-    part_valid && part_used[0] |-> part_rows[0] >= 5'd2 && part_rows[0] <= 5'd16 && part_beats[0] >= 3'd1 && part_beats[0] <= 3'd4);
+    frame_running && part_valid && part_used[0] |-> part_rows[0] >= 5'd2 && part_rows[0] <= 5'd16 && part_beats[0] >= 3'd1 && part_beats[0] <= 3'd4);
   a_fit_rows_b: assert property (@(posedge clk) disable iff (!rst_n)
-    part_valid && part_used[1] |-> part_rows[1] >= 5'd2 && part_rows[1] <= 5'd16 && part_beats[1] >= 3'd1 && part_beats[1] <= 3'd4);
+    frame_running && part_valid && part_used[1] |-> part_rows[1] >= 5'd2 && part_rows[1] <= 5'd16 && part_beats[1] >= 3'd1 && part_beats[1] <= 3'd4);
 
 endmodule
