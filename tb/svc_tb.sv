@@ -605,6 +605,7 @@ module svc_tb;
 
   `include "svc_tb_scenes.svh"
   `include "svc_tb_tests.svh"
+  `include "svc_tb_engine.svh"
 
   // TEST SELECTION
   initial begin
@@ -625,13 +626,13 @@ module svc_tb;
     case (test_name)
       "workload":    watchdog_us = 200;
       "rotated":     watchdog_us = 300;
-      "mbist":       watchdog_us = 600;
+      "mbist":       watchdog_us = 2200;
       "tap":         watchdog_us = 100;
       "apb":         watchdog_us = 400;
-      "resets":      watchdog_us = 400;
+      "resets":      watchdog_us = 1400;
       "reset_sweep": watchdog_us = 2000;
-      "axi":         watchdog_us = 600;
-      "geometry":    watchdog_us = 600;
+      "axi":         watchdog_us = 1600;
+      "geometry":    watchdog_us = 1400;
       "order":       watchdog_us = 400;
       "random":      watchdog_us = 600;
       default: ;
@@ -654,13 +655,27 @@ module svc_tb;
     case (test_name)
       "workload":    test_workload();
       "rotated":     test_rotated();
-      "mbist":       test_mbist();
+      "mbist": begin
+        test_mbist();
+        test_mbist_meet();
+        test_mbist_results();
+      end
       "tap":         test_tap();
       "apb":         test_apb();
-      "resets":      test_resets();
+      "resets": begin
+        test_resets();
+        test_done_reset();
+      end
       "reset_sweep": test_reset_sweep();
-      "axi":         test_axi();
-      "geometry":    test_geometry();
+      "axi": begin
+        test_axi();
+        test_abort_restart();
+      end
+      "geometry": begin
+        test_geometry();
+        test_fill_wait();
+        test_fill_unused();
+      end
       "order":       test_order();
       "random":      test_random();
       default:       fail($sformatf("unknown test %s", test_name));

@@ -277,3 +277,17 @@
     end
     return setup;
   endfunction
+
+  // One block row, with a seam on every other block.
+  function automatic svc_setup scene_row(int width);
+    svc_setup setup = new();
+    cameras_standard(setup);
+    setup.views = 1;
+    setup.size_view(0, width, 1);
+    for (int c = 0; c < 4; c++)
+      mesh_shift(setup, 0, c, 120.5 + 24.0 * c, 9.25 + 2.0 * c);
+    for (int bx = 0; bx < width; bx++)
+      put_map(memory, setup, 0, bx, 0, 0, 1, 1, bx % 2, 0);
+    seam_ramp(setup, 0, 0, 1);
+    return setup;
+  endfunction

@@ -1064,3 +1064,340 @@
       run_frame(setup, $sformatf("random frame %0d (%0d views)", k, setup.views));
     end
   endtask
+
+  // CORE RESET ON THE DONE HANDSHAKE
+  // Each offset runs at both tag parities, because the tag crosses with the done.
+  task automatic done_reset_outcome(input string name, input bit aborted, output bit [5:0] status);
+    int unsigned data;
+    wait_idle(400, name);
+    wait_pclk(4);
+    apb_read(R_IRQ_STATUS, data);
+    status = data[5:0];
+    if (aborted && status != IRQ_ABORTED)
+      fail($sformatf("%s: IRQ_STATUS 0x%02h, expected 0x%02h (ABORTED), %0d rows written", name, status, IRQ_ABORTED,
+                     write_check.writes));
+    if (!aborted && status != IRQ_ABORTED && status != (IRQ_DONE | IRQ_READ_ERROR | IRQ_WRITE_ERROR))
+      fail($sformatf("%s: IRQ_STATUS 0x%02h, expected 0x%02h (DONE with both errors) or 0x%02h (ABORTED)", name, status,
+                     IRQ_DONE | IRQ_READ_ERROR | IRQ_WRITE_ERROR, IRQ_ABORTED));
+    if (!aborted && status[0])
+      expect_count++;
+    apb_read(R_FRAME_COUNT, data);
+    if (data != expect_count) begin
+      fail($sformatf("%s: FRAME_COUNT %0d, expected %0d", name, data, expect_count));
+      expect_count = data;
+    end
+    apb_expect(R_STATUS, {expect_tag, 3'b000}, {name, ": STATUS"});
+    apb_write(R_IRQ_STATUS, 6'h3F);
+    write_check.stop();
+    read_check.stop();
+  endtask
+
+  task automatic test_done_reset();
+    svc_setup row;
+    svc_setup short_row;
+    real phase;
+    bit [5:0] status;
+    int aborted_count = 0;
+    int done_count = 0;
+
+    axi.steady(12);
+    row = scene_row($urandom_range(5, 3));
+    short_row = scene_row(3);
+    phase = rand_real(1.0, PCLK_PERIOD - 1.0);
+    program_setup(row);
+    apb_write(R_IRQ_ENABLE, 6'h3F);
+
+    // ABORT after four rows, rst_n while the aborted done crosses
+    for (int k = 0; k < 32; k++) begin
+      int offset = k / 2;
+      string name;
+      expect_frame(row);
+      start_frame();
+      for (int n = 0; n < 20000 && write_check.writes < 4; n++)
+        @(posedge clk);
+      if (write_check.writes < 4)
+        fail($sformatf("frame before ABORT: %0d rows written", write_check.writes));
+      apb_write(R_CTRL, 2);
+      wait_pclk(offset);
+      #(phase);
+      pulse_rst_n(RST_MIN);
+      frame_over = 1;
+      name = $sformatf("aborted frame, rst_n %0d pclk cycles and %0.1f ns after ABORT, tag %0b", offset, phase,
+                       expect_tag);
+      done_reset_outcome(name, 1, status);
+    end
+
+    // error responses on reads and writes, rst_n after the last write response
+    program_setup(short_row);
+    for (int k = 0; k < 32; k++) begin
+      int offset = k / 2;
+      string name;
+      expect_frame(short_row);
+      axi.read_error_lines[model.pixel_bursts[1].address >> 5] = 2'b10;
+      axi.read_error_lines[model.pixel_bursts[model.pixel_bursts.size() / 2].address >> 5] = 2'b11;
+      axi.write_error_rows[model.rows[5].address] = 2'b10;
+      axi.write_error_rows[model.rows[13].address] = 2'b11;
+      start_frame();
+      wait_written(20000, "frame with error responses");
+      if (axi.read_error_beats == 0 || axi.write_error_responses == 0)
+        fail($sformatf("frame with error responses: %0d read error beats and %0d write error responses reached the port",
+                       axi.read_error_beats, axi.write_error_responses));
+      wait_pclk(offset);
+      #(phase);
+      pulse_rst_n(RST_MIN);
+      frame_over = 1;
+      name = $sformatf("frame with error responses, rst_n %0d pclk cycles and %0.1f ns after the last response, tag %0b",
+                       offset, phase, expect_tag);
+      done_reset_outcome(name, 0, status);
+      if (status == IRQ_ABORTED)
+        aborted_count++;
+      else
+        done_count++;
+      axi.steady(12);
+    end
+    note($sformatf("done_reset: frames with errors ended %0d times with DONE and %0d times with ABORTED", done_count,
+                   aborted_count));
+    run_frame(row, "frame after the done resets");
+  endtask
+
+  // START AGAINST AN MBIST GRANT
+  // The START write is registered from 40 ns before to 95 ns after the edge that leaves Update-IR
+  // of MBIST_RUN. Two runs near 20 ns are left to end by themselves, and the others are stopped
+  // by loading IDCODE to keep the test short.
+  task automatic test_mbist_meet();
+    svc_setup tiny = scene_tiny();
+    int refused = 0;
+    int accepted = 0;
+
+    axi.steady(16);
+    program_setup(tiny);
+    apb_write(R_IRQ_ENABLE, 6'h3F);
+    for (int k = 0; k < 16; k++) begin
+      real lead = -40.0 + 9.0 * k;
+      bit full_run = k == 6 || k == 7;
+      realtime update_time;
+      realtime write_time;
+      int unsigned ignored;
+      int unsigned status;
+      bit error;
+      bit seen;
+      string name;
+
+      expect_frame(tiny);
+      @(posedge tck);
+      update_time = $realtime + 10 * TCK_PERIOD;
+      fork
+        tap_instruction(I_MBIST_RUN);
+        begin
+          #(10 * TCK_PERIOD + lead - 1.5 * PCLK_PERIOD);
+          apb_transfer(1, R_CTRL, 1, 4'hF, ignored, error);
+          write_time = $realtime - PCLK_PERIOD;
+        end
+      join
+      name = $sformatf("START registered %0.1f ns after the MBIST_RUN update", write_time - update_time);
+
+      if (error) begin
+        refused++;
+        tap_instruction(I_IDCODE);
+        wait_idle(400, name);
+        apb_expect(R_IRQ_STATUS, 0, {name, " and refused: IRQ_STATUS"});
+        if (write_check.writes != 0)
+          fail($sformatf("%s and refused: %0d rows written", name, write_check.writes));
+        write_check.stop();
+        read_check.stop();
+        continue;
+      end
+
+      accepted++;
+      expect_tag = !expect_tag;
+      if (!full_run) begin
+        wait_clk($urandom_range(300, 50));
+        tap_instruction(I_IDCODE);
+      end
+      wait_irq(frame_limit(model) + (full_run ? 3000 : 0), seen);
+      if (full_run)
+        tap_instruction(I_IDCODE);
+      if (!seen) begin
+        fail($sformatf("%s and accepted: no interrupt within %0d pclk cycles: %s", name, frame_limit(model),
+                       stall_report()));
+        recover(name);
+        program_setup(tiny);
+        apb_write(R_IRQ_ENABLE, 6'h3F);
+        continue;
+      end
+      frame_over = 1;
+      wait_pclk(4);
+      apb_read(R_IRQ_STATUS, status);
+      if (status[5:0] == IRQ_DONE) begin
+        check_frame_end({name, " and accepted"}, IRQ_DONE);
+      end else begin
+        fail($sformatf("%s and accepted: IRQ_STATUS 0x%02h, expected 0x%02h (DONE); %0d of %0d blocks written", name,
+                       status[5:0], IRQ_DONE, write_check.block, model.blocks()));
+        wait_idle(400, name);
+        apb_write(R_IRQ_STATUS, 6'h3F);
+        apb_expect(R_FRAME_COUNT, expect_count, {name, ": FRAME_COUNT"});
+        write_check.stop();
+        read_check.stop();
+      end
+    end
+    note($sformatf("mbist_meet: %0d START writes accepted, %0d refused", accepted, refused));
+    if (accepted == 0 || refused == 0)
+      fail("mbist_meet: the START writes did not straddle the MBIST grant");
+  endtask
+
+  // MBIST RESULTS AROUND A TAP RESET AND THE END OF A RUN
+  realtime clk_rise;
+
+  always @(posedge clk) clk_rise = $realtime;
+
+  // Waits in Run-Test/Idle for a tck edge that comes phase to phase + 0.5 ns after a clk edge.
+  // A run requested a fixed number of edges later then ends at the same point between two tck
+  // edges, within 0.5 ns, since the tck edges step through the clk period in 0.3 ns steps.
+  task automatic align_clk_phase(input real phase);
+    do
+      tap_idle(1);
+    while ($realtime - clk_rise < phase || $realtime - clk_rise >= phase + 0.5);
+  endtask
+
+  // Loads MBIST_STATUS and goes from Update-IR straight to Capture-DR. Returns the time of the
+  // capturing edge.
+  task automatic mbist_status_straight(output bit [20:0] bits, output realtime capture_time);
+    bit ignored;
+    tap_clock(1, 0, ignored);
+    tap_clock(1, 0, ignored);
+    tap_clock(0, 0, ignored);
+    tap_clock(0, 0, ignored);
+    for (int k = 0; k < 4; k++)
+      tap_clock(k == 3, I_MBIST_STATUS[k], ignored);
+    tap_clock(1, 0, ignored);
+    tap_clock(1, 0, ignored);
+    tap_clock(0, 0, ignored);
+    tap_clock(0, 0, ignored);
+    capture_time = $realtime;
+    for (int k = 0; k < 21; k++)
+      tap_clock(k == 20, 0, bits[k]);
+    tap_clock(1, 0, ignored);
+    tap_clock(0, 0, ignored);
+  endtask
+
+  task automatic test_mbist_results();
+    bit reached;
+    realtime update_time;
+    realtime capture_time;
+    int run_edges;
+    int distance;
+    real phase;
+    bit [20:0] bits;
+
+    expect_frame(scene_tiny());
+    write_check.stop();
+    read_check.stop();
+
+    // a completed run, then trst_n before the status is read
+    tap_instruction(I_MBIST_RUN);
+    update_time = $realtime;
+    wait_busy_level(1, 200, "MBIST start", reached);
+    wait_busy_level(0, 7000, "MBIST end", reached);
+    run_edges = int'(($realtime - update_time) / TCK_PERIOD);
+    expect_mbist(20'h00000, 1, "completed run");
+    tap_instruction(I_IDCODE);
+    pulse_trst_n(TRST_MIN);
+    tap_logic_reset();
+    tap_idle($urandom_range(20));
+    expect_mbist(20'hFFFFF, 0, "trst_n after a completed run");
+
+    // a new run after the TAP reset
+    tap_instruction(I_MBIST_RUN);
+    wait_busy_level(1, 200, "MBIST after trst_n", reached);
+    wait_busy_level(0, 7000, "MBIST after trst_n", reached);
+    expect_mbist(20'h00000, 1, "run after trst_n");
+
+    // Capture-DR on each tck edge around the end of a run, from reset each time, up to the first
+    // capture that reads done. The search runs at two clk phases half a clk period apart, so that
+    // in one of them the end of the run lies well clear of a tck edge.
+    distance = run_edges - 2;
+    phase = rand_real(0.5, 3.0);
+    for (int search = 0; search < 2; search++) begin
+      bit below = 0;
+      bit found = 0;
+      for (int trial = 0; trial < 8 && !found; trial++) begin
+        fork
+          pulse_rst_n(RST_MIN);
+          pulse_trst_n(TRST_MIN);
+        join
+        tap_logic_reset();
+        align_clk_phase(phase);
+        tap_instruction(I_MBIST_RUN);
+        update_time = $realtime;
+        tap_idle(distance - 12);
+        mbist_status_straight(bits, capture_time);
+        note($sformatf("MBIST_STATUS captured %0d tck edges after the MBIST_RUN update, clk phase %0.1f ns: 0x%06h",
+                       int'((capture_time - update_time) / TCK_PERIOD), phase, bits));
+        if (!bits[0]) begin
+          below = 1;
+          distance++;
+        end else begin
+          if (bits[20:1] != 0)
+            fail($sformatf("MBIST_STATUS captured %0d tck edges after the MBIST_RUN update reads 0x%06h: done with fail bits %05h, expected this run's 00000",
+                           int'((capture_time - update_time) / TCK_PERIOD), bits, bits[20:1]));
+          if (below)
+            found = 1;
+          else
+            distance -= 2;
+        end
+      end
+      if (!found)
+        fail($sformatf("MBIST_STATUS: no capture found on the first tck edge that reads done (clk phase %0.1f ns)", phase));
+      distance -= 2;
+      phase += clk_period / 2.0;
+    end
+  endtask
+
+  // START AFTER AN ABORT UNDER A SLOW READ FABRIC
+  int read_limit = 0;                           // read bursts the fabric takes at a time, 0 for any number
+
+  // ARREADY is registered in the memory, so one more burst than the limit can be taken.
+  always @(negedge clk)
+    if (read_limit != 0)
+      axi.ar_ready_percent = (memory_model.read_queue[0].size() + memory_model.read_queue[1].size() < read_limit) ? 100 : 0;
+
+  // The aborted frames split every block, so that the part queue fills before the block queue.
+  // The frames after them have small cameras, so that the next shadow copy moves the clamp limits
+  // under a part that is still offered.
+  task automatic test_abort_restart();
+    svc_setup slow = scene_four_views(3, 2, 20.0, 0);
+    svc_setup next = scene_four_views(3, 2, 0.0, 1);
+    bit seen;
+
+    next.views = 1;
+    for (int c = 0; c < 4; c++) begin
+      next.camera_width[c] = 96;
+      next.camera_height[c] = 16;
+    end
+    for (int k = 0; k < 8; k++) begin
+      int delay = 150 + 200 * k + $urandom_range(50);
+      string name = $sformatf("ABORT %0d core cycles after START under a slow read fabric", delay);
+      axi.steady(24);
+      axi.read_latency_min = 20;
+      axi.read_latency_max = 200;
+      read_limit = 1;
+      program_setup(slow);
+      expect_frame(slow);
+      apb_write(R_IRQ_ENABLE, 6'h3F);
+      start_frame();
+      wait_clk(delay);
+      apb_write(R_CTRL, 2);
+      wait_irq(20000, seen);
+      if (!seen) begin
+        fail($sformatf("%s: no interrupt after ABORT: %s", name, stall_report()));
+        read_limit = 0;
+        recover(name);
+        continue;
+      end
+      read_limit = 0;
+      frame_over = 1;
+      check_frame_end(name, IRQ_ABORTED, 0);
+      axi.steady(24);
+      run_frame(next, $sformatf("frame after %s", name));
+    end
+  endtask
