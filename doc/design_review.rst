@@ -70,7 +70,7 @@ Findings
    * - R11
      - MBIST_RUN during a frame raises A_BIST_EN while the engines hold A_MEN high, which the macro's datasheet forbids, and March C- overwrites the running frame. A core reset during readout clears the fail bits while done is still 1 in the TCK domain, which reads as a pass.
      - medium
-     - A run request is accepted only while the core is idle. A_MEN and A_BIST_MEN are low for a cycle on each side of every change of A_BIST_EN. The results reset to fail and are copied into the TCK domain when done rises.
+     - A run request is accepted only while the core is idle. A_MEN and A_BIST_MEN are low for a cycle on each side of every change of A_BIST_EN. The TAP's copy of the results resets to fail and is taken when done rises after the TAP has seen it low with a run requested, and the status done bit is set with the copy.
      - ``mbist``: a request during a frame waits for the frame, and TAP and core resets during a run. The wrappers' assertion that A_MEN and A_BIST_MEN are low around every A_BIST_EN change, in every run. First full layout pass: the MBIST simulation of the final netlist through the TAP, with one faulty macro model and ``rst_n`` pulsed around Capture-DR.
    * - R12
      - With the VDD taps at (j + 0.5) W / 12 for even j, the east VDD tap serves 920 um of strip (43.8 mA), and with Metal5 only over the macros the logic band spreads current on Metal1 rails. The drop is about 20.6 mV against 19.2 mV.

@@ -177,7 +177,7 @@ The fabric should meet the following figures, derived for the specified rate of 
 
 - Writes are 1920 x 1080 x 2 bytes x 4 views x 60 = 995 MB/s, 32 W beats in every 65 cycles.
 - Reads are 27 beats a block for a block from one camera at unit scale and 54 for a seam block, plus about 1.1 beats of node and map rows. That is 1.75 GB/s if every block came from one camera and 3.43 GB/s if every block were a seam block. The read port itself carries up to one 32-byte beat per cycle, 4.1 GB/s.
-- The read latency, from the AR handshake to the first R beat, is hidden up to 36 cycles by the reset value of FRAME.LEAD, 40 cycles, because LEAD must be at least the latency plus 4. A fabric with a longer worst latency needs a larger LEAD.
+- The read latency, from the AR handshake to the first R beat, is hidden up to 36 cycles by the reset value of FRAME.LEAD, 40 cycles, because LEAD must be at least the latency plus 4. A fabric with a longer worst latency needs a larger LEAD, which hides up to about 80 cycles at P = 4 and about 150 at P = 2. Beyond that the blocks slow down, because a part's reads cannot start before its footprint is known (Ruhr-SVC specification, section Read lead time).
 - To keep R busy at one beat per cycle across 32 cycles of latency, about 32 beats, or 11 three-beat bursts, are outstanding at a time, and the fabric must accept that many reads from this port.
 
 Timing views
@@ -273,7 +273,7 @@ A frame is run as follows:
 #. Write CTRL with START set. A START that is refused ends with PSLVERR (configuration not valid, a start pending or running, or the core busy).
 #. Wait for ``irq``, read IRQ_STATUS (DONE or ABORTED and the sticky errors of the frame) and clear the bits by writing them back.
 
-Configuration writes while a start is pending or the core is busy end with PSLVERR and change nothing, so the next frame is configured after DONE. ABORT ends a running frame after the AXI transfers under way.
+Configuration writes while a start is pending or the core is busy end with PSLVERR and change nothing. BUSY stays high for a few cycles after IRQ_STATUS.DONE is set, until the core has seen the done acknowledge, so a write made as soon as ``irq`` shows DONE is refused. The next frame is configured once STATUS.BUSY is low after DONE. ABORT ends a running frame after the AXI transfers under way.
 
 The low bits of every base and pitch are not stored, so they are aligned whatever is written. Source rows, node rows and map rows start on 32-byte boundaries. Output rows start on 64-byte boundaries, which keeps every write burst inside 4 KB, and an output pitch must therefore be a multiple of 64 bytes. Views are whole 32x8 blocks, 1 to 84 blocks wide, so a row of pixels is always a multiple of 64 bytes. A row that is padded for other reasons (to 2720 bytes, say) must have its pitch rounded up to the next multiple of 64 (2752 bytes).
 

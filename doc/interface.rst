@@ -66,7 +66,7 @@ port               dir. width meaning
 ``apb_prdata``     out  32
 ``apb_pready``     out  1
 ``apb_pslverr``    out  1
-``irq``            out  1     level, high while any enabled IRQ_STATUS bit is set
+``irq``            out  1     level from a ``pclk`` register, high while any enabled IRQ_STATUS bit is set, updated at the same ``pclk`` edge as IRQ_STATUS and IRQ_ENABLE
 ``tck``            in   1     TAP clock, 25 MHz
 ``trst_n``         in   1     TAP reset, active low
 ``tms``            in   1
@@ -81,7 +81,7 @@ port               dir. width meaning
 AXI rules
 ~~~~~~~~~
 
-Reads with ID 0 are source rows, at most 4 beats each, split where a row crosses a 4 KB boundary. Reads with ID 1 are node rows and block-map rows, at most 16 beats, also split at 4 KB. Responses of one ID come in order, and the two IDs may interleave at beat boundaries. Every write is one 4-beat burst of 64 bytes at a 64-byte aligned address, so no write crosses 4 KB. AW is issued only when all four beats of its row are held in the block, W beats follow in order, and the design never waits for AWREADY before WVALID. Up to 8 write bursts may wait for their responses.
+Reads with ID 0 are source rows, at most 4 beats each, split where a row crosses a 4 KB boundary. Reads with ID 1 are node rows and block-map rows, at most 16 beats, also split at 4 KB. Responses of one ID come in order, and the two IDs may interleave at beat boundaries. Every write is one 4-beat burst of 64 bytes at a 64-byte aligned address, so no write crosses 4 KB. AW is issued only when all four beats of its row are held in the block, W beats follow in order, and the design never waits for AWREADY before WVALID. Up to 8 write bursts may wait for their responses, each from its AW handshake to its B handshake.
 
 Registers
 ---------
@@ -120,7 +120,7 @@ FRAME to SEAM_OFFSET are the configuration registers. A write to any of them whi
 
 A START is valid when, for each view up to VIEWS, the width is 1 to 84 blocks and the height at least 1 block, and each of the four cameras is at least 2 by 2 pixels. A write of CTRL with START set is refused with PSLVERR, and changes nothing, when the configuration is not valid, when a start is pending or running, or when BUSY is set. ABORT is taken only while running and is otherwise ignored without error. Writing START and ABORT together is a START.
 
-IRQ_STATUS bits are set when the core reports the end of a frame (DONE or ABORTED, and the sticky errors of that frame), and when the APB side sees busy fall while running without a done (ABORTED). They are cleared by writing 1. When a set from the core and a clearing write meet in one ``pclk`` cycle, the set wins.
+IRQ_STATUS bits are set when the core reports the end of a frame (DONE or ABORTED, and the sticky errors of that frame), and when the APB side sees busy fall while running without a done (ABORTED). A frame's end sets exactly one of DONE (the frame ended without abort) and ABORTED. An aborted frame reports the errors of every response that arrived before it ended, those drained after ABORT included. The bits are cleared by writing 1. When a set from the core and a clearing write meet in one ``pclk`` cycle, the set wins.
 
 Where requests meet
 -------------------
@@ -139,13 +139,20 @@ source and output buffers that overlap          the order is free: a block may r
 MBIST request while a frame runs                the request waits until the frame has ended and busy
                                                 is low, then the run starts
 START while MBIST runs                          START is refused with PSLVERR (busy is high)
+START accepted as the core grants an MBIST run  the run goes first, the start stays pending through
+                                                it, and its frame runs after it and ends with DONE
 TAP reset during MBIST                          the run stops, the macros return to functional
                                                 access, the results read fail until a new run ends
+another instruction loaded during MBIST         the run stops, done reads 0 and the fail bits keep
+                                                their last copy
 core reset during MBIST                         the run stops; the TAP-side results keep their last
                                                 copy and done falls
 APB reset while a frame runs                    the frame completes; its done is discarded; START is
                                                 refused until busy has fallen
 core reset while a frame runs                   the frame ends at once; the APB side reports ABORTED
+core reset while a start is pending             the frame runs after the reset and ends with DONE,
+                                                or, if the APB side had already seen busy, it
+                                                reports ABORTED
 =============================================== ======================================================
 
 MBIST_STATUS bit ``1 + m`` is the fail bit of macro ``m``: 0 to 7 are the window macros of engine 0 (``2 row_bank + word_bank``), 8 to 15 those of engine 1, and 16 to 19 the mesh macros of cameras 0 to 3.

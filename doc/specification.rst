@@ -85,7 +85,7 @@ The footprint of a camera over a set of output pixels covers source columns ``mi
 Parts
 ~~~~~
 
-A block is processed as one part (the whole 32x8 block), as two halves (rows 0 to 3 and rows 4 to 7) or as four quarters (columns 0 to 15 and 16 to 31 of each half, in the order top left, top right, bottom left, bottom right). The coordinate generator takes the fewest parts at which the footprints of both cameras of the block fit in every part. If even a quarter does not fit for one of its cameras, that quarter is filled with the background colour and the sticky footprint error is set. The other quarters are processed normally.
+A block is processed as one part (the whole 32x8 block), as two halves (rows 0 to 3 and rows 4 to 7) or as four quarters (columns 0 to 15 and 16 to 31 of each half, in the order top left, top right, bottom left, bottom right). The coordinate generator takes the fewest parts at which the footprints of the block's valid cameras fit in every part. If even a quarter does not fit for one of its cameras, that quarter is filled with the background colour and the sticky footprint error is set. The other quarters are processed normally.
 
 Within a part, pixels are taken row by row from the top, and along a row in groups of P adjacent pixels from the left. A part takes one filter cycle per group and one changeover cycle, so a whole block takes 64 + 1 = 65 cycles at P = 4, a split block 2 x 33 or 4 x 17.
 
@@ -97,7 +97,7 @@ Relative to its window a pixel's taps sit at ``cx = ix - x0`` and ``cy = iy - y0
 Frame order and ends
 ~~~~~~~~~~~~~~~~~~~~
 
-Views are processed in order 0 to ``VIEWS``, block rows top to bottom and blocks left to right. Writes go out in that order with one AXI ID, so when two views or blocks write the same address the later block in this order wins. A frame ends when the last write response has arrived. A read response other than OKAY sets the sticky read error and the data are used as they came. A write response other than OKAY sets the sticky write error. Neither stops the frame.
+Views are processed in order 0 to ``VIEWS``, block rows top to bottom and blocks left to right, and the rows of a block are written top to bottom. Writes go out in that order with one AXI ID, so when two views or blocks write the same address the later block in this order wins. A frame ends when the last write response has arrived. A read response other than OKAY sets the sticky read error and the data are used as they came. A write response other than OKAY sets the sticky write error. Neither stops the frame.
 
 Units and pipeline
 ------------------
@@ -195,12 +195,12 @@ The APB side keeps a frame state: idle, pending (START accepted, not yet taken b
 - START is accepted only in the idle state with busy low and a valid configuration. Otherwise it ends with PSLVERR and changes nothing.
 - A configuration write while a start is pending or busy is high ends with PSLVERR and changes nothing.
 - The start request crosses as a level with the tag beside it. The core copies the configuration, waits 4 core cycles and checks that the synchronised request is still high. If it is, the copy is kept, busy rises and the frame begins; otherwise the copy is discarded and the core stays idle. No AXI request is made before this check.
-- The APB side moves from pending to running when it sees busy, and then lowers the request.
+- The APB side moves from pending to running when it sees busy with the abort flag low, and then lowers the request. The core holds the abort flag high while it runs MBIST, because a run that it grants while a start is still crossing raises busy as well. That start stays pending, and after the run the core keeps busy low for at least 80 ns before it raises busy for the start, so that the APB side sees busy fall in between.
 - At the end of a frame the core raises the done request with the tag, the abort flag and the sticky errors, and keeps busy high until the acknowledge returns. The APB side takes a done only in the running state and with a matching tag. Any other done is acknowledged and discarded.
-- ABORT in the running state asks the core, by a four-phase handshake, to end the frame. The core stops starting new work, lets the AXI transfers under way finish and then reports done with the abort flag set.
+- ABORT in the running state asks the core, by a four-phase handshake, to end the frame. The core stops starting new work, lets the AXI transfers under way finish and then reports done with the abort flag set. The frame leaves a prefix of its rows written, in frame order, which may end inside a block.
 - If busy falls while the APB side is running and no done has been taken, the core was reset: the APB side reports an aborted frame and returns to idle.
 
-A core reset alone ends any frame at once, clears the shadow copy and the core side of every handshake, and leaves the APB registers as they are. An APB reset alone clears the registers and the APB side of every handshake; a frame that is running goes on with its shadow copy, its done is discarded, and START is refused until busy has fallen. A TAP reset alone drops test mode and any MBIST request, and the MBIST controller returns the macros to functional access.
+A core reset alone ends any frame at once, clears the shadow copy and the core side of every handshake, and leaves the APB registers as they are. The tag, abort flag and errors of a done and the MBIST results are not reset, because the other side can still take them for two of its cycles after the reset has cleared the request. An APB reset alone clears the registers and the APB side of every handshake; a frame that is running goes on with its shadow copy, its done is discarded, and START is refused until busy has fallen. A TAP reset alone drops test mode and any MBIST request, and the MBIST controller returns the macros to functional access.
 
 Crossings
 ~~~~~~~~~
@@ -237,11 +237,11 @@ instruction  code data register length action
 IDCODE       0001 IDCODE        32     current after Test-Logic-Reset; captures the IDCODE value
 SCAN_MODE    0010 BYPASS        1      ``test_mode`` is 1 while this is the current instruction
 MBIST_RUN    0011 BYPASS        1      ``mbist_request`` is 1 while this is the current instruction
-MBIST_STATUS 0100 MBIST status  21     captures {``fail[19:0]``, ``done_sync``}, ``done_sync`` in bit 0
+MBIST_STATUS 0100 MBIST status  21     captures {``fail[19:0]``, ``done``}, ``done`` in bit 0
 BYPASS       1111 BYPASS        1      also every code not listed
 ============ ==== ============= ====== ================================================================
 
-MBIST status holds the 20 per-macro fail bits and the synchronised done (section MBIST).
+MBIST status holds the 20 per-macro fail bits and a done bit that is set with them (section MBIST). Test-Logic-Reset reached through TMS makes IDCODE current, which stops a run like any other instruction, and leaves the results as they are. Only ``trst_n`` resets them.
 
 The IDCODE value is the top-level parameter ``IDCODE``, which the SoC sets to its own value. The default is as follows.
 
@@ -262,7 +262,7 @@ TDO changes on the rising edge of ``tck`` and ``tdo_en`` is high in Shift-IR and
 MBIST
 ~~~~~
 
-The run request is accepted only while the core is idle (no frame pending or running). March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) runs on all 20 macros at once, the 512-word macros setting the length. Each macro's compare slice sets its fail bit on any mismatch. The results reset to fail, and are copied into the TCK domain when the synchronised done rises. The wrapper holds A_MEN and A_BIST_MEN low for a cycle on each side of every change of A_BIST_EN. Dropping the request (another instruction or a TAP reset) returns the macros to functional access, and a new request starts a new run.
+The run request is accepted only while the core is idle (no frame started or running). A START that the APB side accepts as the run is granted stays pending until the run has ended. March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) runs on all 20 macros at once, the 512-word macros setting the length. Each macro's compare slice sets its fail bit on any mismatch. The TAP's copy of the results resets to fail. The results are copied into the TCK domain when the synchronised done rises after the TAP has seen it low with the run request raised, because the core keeps the done of a run from before a TAP reset. The status bit done is set with that copy and cleared when the synchronised done falls. The wrapper holds A_MEN and A_BIST_MEN low for a cycle on each side of every change of A_BIST_EN. Dropping the request (another instruction or a TAP reset) returns the macros to functional access, and a new request starts a new run.
 
 Scan chains
 ~~~~~~~~~~~
@@ -314,7 +314,7 @@ MBIST bus stage                  ``mbist_stage``   1, one per engine and one
                                                    per mesh pair
 ================================ ================= ============================
 
-The stage split inside the mesh fetcher, the coordinate generator and the blender is set in the RTL. The first two run ahead of the engines, so their latency delays only the start of a frame. The blender's latency sets how many groups are in flight between the coordinate generator and the blender, and its buffer must hold all of them (``blend_space``) or the coordinate generator waits.
+The stage split inside the mesh fetcher, the coordinate generator and the blender is set in the RTL. The first two run ahead of the engines, so their latency delays the start of a frame and of each later view, whose first blocks wait for that view's node rows. At P = 4, with the planned read latency of 32 cycles and LEAD 40, the first block of each later view took up to 135 cycles and the next one 68 or 69, against 65 for the others, in four views of 40 to 84 by 2 blocks. Three view starts a frame cost about 220 cycles, which fits in the 27,000 cycles that a frame of four 1920x1080 views at 60 frames/s leaves spare at 65 cycles a block. The blender's latency sets how many groups are in flight between the coordinate generator and the blender, and its buffer must hold all of them (``blend_space``) or the coordinate generator waits.
 
 Fill-to-pixel path
 ~~~~~~~~~~~~~~~~~~
@@ -342,20 +342,22 @@ cycle stage
 
 The count is taken at the engine's output, from the cycle in which the completing beat is accepted at the pins to the cycle in which ``pix_valid`` of the part's first group is high. The bound applies when the engine is waiting for the part, that is when the last group of its previous part was read before the completing beat arrived. A part completed earlier is simply ahead of the engine.
 
-Every beat ahead of the completing beat in the fill buffer belongs to the same part, because the part before has been read in full. Up to a buffer's worth of them may have waited while the slot was still read (section Read lead time), and the read port can then bring one new beat a cycle. With one beat leaving a cycle that backlog would stay to the end of the part. The fill buffer therefore moves the beat behind its head together with the head when both belong to the same part and their words go to different macros, which holds for neighbouring beats of one footprint row. The buffer then drains faster than the read port fills it while the engine reads the part before.
+Every beat ahead of the completing beat in the fill buffer belongs to the same part, because the part before has been read in full. Up to a buffer's worth of them may still wait when the engine starts to wait, because they arrived while the slot was still read (section Read lead time) or while the filter reads of the part before kept the macros busy. The read port then brings one new beat a cycle.
 
-The one cycle left against the limit covers one beat ahead of the completing beat. The testbench's fill-to-pixel monitor measured at most 13 cycles for the waited parts of the ``workload``, ``rotated``, ``geometry`` and ``random`` runs. This rests on measurement and not on a proof. A part whose completing beat arrives in the first cycles of the wait while more than two beats are still ahead of it could take longer, and no run at P = 2 produced one.
+A beat writes four of the eight macros, and the last beat of a window row shares two macros with the first beat of the next row. Each macro's write queue therefore takes one word a cycle, from the head of the fill buffer or, where the head has no word left for that macro, from the beat behind the head when both belong to the same part. A beat leaves the buffer once all its words are queued, and up to two beats leave in a cycle. The backlog thus drains at the write rate of the macros, and the words of the completing beat wait only for earlier words to the same macros.
 
-At ``PIXELS_PER_CYCLE`` = 4 the bound is not met. The filter reads of the part before then take most macro cycles, up to 7 beats are still in the fill buffer when the engine starts to wait, and the first pixel came up to 16 cycles after the completing beat. This was measured with ``PIXELS_PER_CYCLE`` and the testbench's ``PIXELS`` both set to 4 (``+test=geometry +seed=8``).
+The one cycle left against the limit covers that wait. At P = 2 we measured the waited parts of frames of one view of four blocks whose cameras are magnified 1.6 to 2.2 across and 0.9 to 1.9 down and turned by 7 to 25 degrees, so that most blocks split into quarters, with a read latency of 4 cycles and ``LEAD`` 40. Of about 120,000 waited parts the first pixel came at most 14 cycles after the completing beat, and 14 in 50 of them. The waited parts of the ``workload``, ``rotated``, ``geometry`` and ``random`` runs took at most 13 cycles. This rests on measurement and not on a proof.
 
-An RTL assertion in each engine checks every part that the engine waits for. It counts from the cycle in which the completing beat reaches the engine's fill input (cycle 2) and allows 12 cycles. While the engine's own slot is ready and the group is held by the other engine or the coordinate generator, the count starts again. Each engine thus answers for its own fill from its own completing beat, which is never later than the block's, and time for which the coordinate generator holds the group is left to the monitor at the pins.
+At ``PIXELS_PER_CYCLE`` = 4 the bound is not met. The filter reads of the part before then take most macro cycles, up to 7 beats are still in the fill buffer when the engine starts to wait, and the first pixel came up to 17 cycles after the completing beat. This was measured with ``PIXELS_PER_CYCLE`` and the testbench's ``PIXELS`` both set to 4, over about 3,000 waited parts of views of four blocks magnified 0.9 to 1.25 across (15 cycles in ``+test=geometry +seed=8``), with the same worst figure before and after the word-by-word drain of the fill buffer.
+
+An RTL assertion in each engine checks every part that the engine waits for. It counts from the cycle in which the completing beat reaches the engine's fill input (cycle 2) and allows 12 cycles. While the engine's own slot is ready and the part's first group is held by the other engine or the coordinate generator, the count starts again. Only the engine's take of that group ends these restarts, and the first group of a part in which the engine is not used, such as a background block, does not. Each engine thus answers for its own fill from its own completing beat, which is never later than the block's, and time for which the coordinate generator holds the group is left to the monitor at the pins.
 
 Read lead time
 ~~~~~~~~~~~~~~
 
 A slot becomes free when the read of the last group of its part has been issued, and the part after next must be in it by the time its own reads start, 65 cycles later at most. The fetch scheduler therefore starts a part's reads ``LEAD`` core cycles (FRAME[15:8], reset value 40) before the part's slot is due to become free. The scheduler can tell when that is from the groups left in the part being read.
 
-We count the fabric's read latency from the cycle in which AR is accepted at the pins to the cycle in which the first R beat of that burst is on the pins. A beat needs 4 more cycles to be ready for its macro (AR register, R register, fill stage, fill buffer), so the first beat of a part waits at the fill buffer when the slot frees if ``LEAD`` is at least the fabric latency plus 4. The reset value hides a fabric latency of up to 36 cycles, which covers the 32 cycles that we plan for with 4 to spare.
+We count the fabric's read latency from the cycle in which AR is accepted at the pins to the cycle in which the first R beat of that burst is on the pins. A beat needs 4 more cycles to be ready for its macro (AR register, R register, fill stage, fill buffer), so the first beat of a part waits at the fill buffer when the slot frees if ``LEAD`` is at least the fabric latency plus 4. The reset value hides a fabric latency of up to 36 cycles, which covers the 32 cycles that we plan for with 4 to spare. A larger LEAD hides a longer latency only up to a limit, because a part's reads cannot start before the coordinate generator has its footprint, about two blocks ahead. With LEAD at the latency plus 4, the blocks inside a view kept their 65 cycles at P = 4 up to a latency of about 80 cycles, and at 100 most of them took 66 to 72. At P = 2 they kept their 129 cycles up to a latency of about 150, and at 200 a few took up to 306. The first block of each later view waits longer as the latency grows: about 1,150 cycles at P = 4 with a latency of 80, and 910 at P = 2 with 150.
 
 Beats that arrive before their slot is free wait in the fill buffer. The fill buffer also absorbs the jitter of the fabric latency. When it is full, RREADY falls and the fabric holds the rest. A lead time much longer than the fabric needs therefore fills the buffer early and holds back the beats behind it on the shared R channel (the other engine's and the node rows), so ``LEAD`` should not exceed the fabric's worst latency by more than a few cycles.
 
