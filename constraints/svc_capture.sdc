@@ -3,8 +3,6 @@ source constraints/svc_test_clocks.sdc
 # MODE
 # The TAP holds test mode high in SCAN_MODE.
 set_case_analysis 1 [get_pins {u_tap.test_mode*/Q}]
-# The tester holds scan_en low for the capture pulse.
-set_case_analysis 0 [get_ports scan_en]
 
 source constraints/svc_ports.sdc
 source constraints/svc_scan_enable.sdc

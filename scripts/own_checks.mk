@@ -89,6 +89,8 @@ own-skew: own-clock-arrivals
 own-skew-fault: own-clock-arrivals
 	tests/own/own_skew_fault.sh $(OWN_SKEW_REPORT) $(OWN_DIR)/skew_fault/arrivals.txt
 	$(call own_expect_failure,scripts/own_skew.py $(OWN_DIR)/skew_fault/arrivals.txt,the skew check,SKEW FAIL: core-domain skew)
+	$(call own_expect_failure,OWN_PENDING=/dev/null scripts/own_skew.py $(OWN_DIR)/skew_fault/arrivals.txt,\
+	the skew check without its pending row,SKEW FAIL: core-domain skew over every sink)
 
 # CLOCK ARRIVALS AT EVERY CORNER
 # The final layout in the functional mode, one session a corner, on sign-off's

@@ -1,13 +1,27 @@
 #!/usr/bin/env python3
-# Words: clock arrival reports, one a corner. Core-domain skew over the
-# registers against the specification's 0.7 ns, with the macro clock offset
-# beside it, and a table of every corner when several are given.
+# Words: clock arrival reports, one a corner. Core-domain skew against the
+# specification's 0.7 ns, over the registers and over every sink of the core
+# clock, macro clock pins included, with the macro clock offset beside it, and
+# a table of every corner when several are given. The skew over every sink is
+# a miss of this layout; it passes as open only while signoff/pending (or the
+# file in OWN_PENDING) lists it under core_skew_all_sinks.
+import os
 import re
 import statistics
 import sys
 
 LIMIT_NS = 0.7
 PLANNED_LEAD_NS = 0.8
+PENDING_KEY = "core_skew_all_sinks"
+
+
+def listed_as_pending():
+    path = os.environ.get("OWN_PENDING", "signoff/pending")
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read the pending list ({error})")
+    return any(line.split()[:1] == [PENDING_KEY] for line in lines)
 
 
 def fail(message):
@@ -88,6 +102,19 @@ for path in sys.argv[1:]:
     verdict = "PASS" if skew <= LIMIT_NS else "FAIL"
     verdicts.append(verdict)
     print(f"SKEW {verdict}: core-domain skew over the registers {skew:.3f} ns against at most {LIMIT_NS} ns")
+
+    # EVERY SINK
+    sinks = sorted(registers + macros)
+    skew_all = sinks[-1][0] - sinks[0][0]
+    text = (f"core-domain skew over every sink of the core clock ({len(registers)} registers and "
+            f"{len(macros)} macro clock pins) {skew_all:.3f} ns against at most {LIMIT_NS} ns")
+    if skew_all <= LIMIT_NS:
+        print(f"SKEW PASS: {text}")
+    elif listed_as_pending():
+        print(f"SKEW OPEN: {text}, listed in the pending list under {PENDING_KEY}")
+    else:
+        verdicts.append("FAIL")
+        print(f"SKEW FAIL: {text}, and the pending list does not list it")
     summary.append((corner, row, lead))
 
 # CORNER TABLE
