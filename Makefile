@@ -273,8 +273,8 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) job.yml
 
 # CONTINUOUS INTEGRATION
-# Sign-off of the sources with coverage and mutants, of the ECO's patched
-# sources with its bench runs in four states, the flow at full size
+# Sign-off of the sources with coverage and mutants, the bench runs in four
+# states with their fault case, the flow at full size
 # through detailed routing and GDS, the early sign-off of the placed layout,
 # equivalence of the routed netlist, the floorplan and routing checks with
 # their fault cases, and sign-off's slack and electrical checks on the routed
@@ -284,9 +284,7 @@ equivalence: $(EQUIVALENCE_NETLIST)
 # sign-off alone.
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_sources
-	$(MAKE) eco-sources
-	signoff run signoff/$(ECO).toml --only lock,design,bench --out build/signoff/ci_$(ECO)_sources
-	$(MAKE) bench-four-state bench-four-state-fault DESIGN_JSON=$(ECO_DESIGN)
+	$(MAKE) bench-four-state bench-four-state-fault
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/final.v
@@ -300,17 +298,16 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff/ci_layout
 
 # SIGN-OFF
-# Release 1.0 and then ECO 1 on its database, each with every stage to GDS,
-# the routed timing and the hand-off views, the whole sign-off run, then the
-# own checks and the checks of the views on the same database, each with its
-# fault case. The ECO's own checks add the bench runs in four states and from
-# random starts on its patched sources. Every step runs even when an earlier
-# one fails, and the target fails if any of them did. Only the verdict
-# SIGNOFF PASS passes; SIGNOFF OPEN, with misses on the pending list, fails
-# here. SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv.
+# Every stage to GDS, the routed timing and the hand-off views, the whole
+# sign-off run, then the own checks and the checks of the views with their
+# fault cases, the bench runs in four states and from random starts with
+# theirs, and the clock arrivals at three corners. Every step runs even when
+# an earlier one fails, and the target fails if any of them did. Only the
+# verdict SIGNOFF PASS passes; SIGNOFF OPEN, with misses on the pending list,
+# fails here. SIGNOFF_RECORD=--record writes the run's figures to
+# runs/signoff.csv.
 SIGNOFF_RECORD ?=
 SIGNOFF_LOG := $(BUILD)/signoff.log
-ECO_SIGNOFF_LOG = $(ECO_BUILD)/signoff.log
 signoff:
 	@mkdir -p $(BUILD)
 	status=0; \
@@ -318,13 +315,10 @@ signoff:
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
 	tail -n 1 $(SIGNOFF_LOG) | grep -Eq '^SIGNOFF PASS( |$$)' || status=1; \
 	$(MAKE) -k own-checks handoff-checks own-checks-faults handoff-checks-faults || status=1; \
-	$(MAKE) handoff || status=1; \
-	mkdir -p $(ECO_BUILD); \
-	signoff run signoff/$(ECO).toml $(SIGNOFF_RECORD) 2>&1 | tee $(ECO_SIGNOFF_LOG) || status=1; \
-	tail -n 1 $(ECO_SIGNOFF_LOG) | grep -Eq '^SIGNOFF PASS( |$$)' || status=1; \
-	$(MAKE) -k eco-own-checks || status=1; \
-	if [ $$status -eq 0 ]; then echo "make signoff: sign-off of $(DESIGN) and $(ECO) and own checks PASS"; \
-	else echo "make signoff: FAIL (see the sign-off verdicts and the own checks above)"; fi; \
+	$(MAKE) -k bench-four-state bench-random-start bench-four-state-fault bench-random-start-fault || status=1; \
+	$(MAKE) own-clock-corners OWN_DIR=$(BUILD)/checks_corners || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: sign-off of $(DESIGN) and own checks PASS"; \
+	else echo "make signoff: FAIL (see the sign-off verdict and the own checks above)"; fi; \
 	exit $$status
 
 # OWN CHECKS
@@ -332,9 +326,6 @@ include scripts/own_checks.mk
 
 # PICTURES OF THE FINAL LAYOUT
 include scripts/pictures.mk
-
-# ECO
-include scripts/eco.mk
 
 # BENCH RUNS
 include scripts/bench.mk

@@ -24,13 +24,13 @@ bench-random-start:
 	exit $$status
 
 # FAULT TWINS
-# A further copy of the ECO sources with a deliberate test bug, which each
-# check must fail on.
-BENCH_FAULT_BUILD := $(ECO_BUILD)/bench_fault
+# A copy of the sources with a deliberate test bug, which each check must fail
+# on.
+BENCH_FAULT_BUILD := $(BUILD)/bench_fault
 
-$(BENCH_FAULT_BUILD)/%/design.json: $(ECO_DESIGN) tests/own/%.patch
+$(BENCH_FAULT_BUILD)/%/design.json: design.json tests/own/%.patch $(wildcard rtl/*.sv tb/*)
 	rm -rf $(@D) && mkdir -p $(@D)
-	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(@D)/
+	cp -r rtl tb $(@D)/
 	patch -p1 --no-backup-if-mismatch -d $(@D) < tests/own/$*.patch
 	python3 scripts/eco_sources.py design.json $(@D) $@
 
