@@ -17,8 +17,10 @@ DIE_MK := $(BUILD)/die.mk
 FINAL_ODB := $(PROJECT_DIR)/$(FLOW_RESULTS)/6_final.odb
 MODES := func shift capture mbist
 
-# Cells and area the core is sized for; left empty, synthesis gives them.
-CELL_AREA_UM2 ?=
+# Cell and scan area the core is sized for. It keeps the outline of the
+# RTL freeze (die 5090.40 x 1270.08 um), which the SoC's floorplan and the
+# integration notes hold; left empty, the synthesized netlist gives it.
+CELL_AREA_UM2 ?= 2794560
 UTILIZATION := 0.62
 SCAN_PLAIN := *u_tap.state* *u_tap.instruction* *u_tap.test_mode*
 export SCAN_PLAIN
@@ -41,6 +43,11 @@ endef
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/*.sdc)
+
+$(BUILD)/die.sha256: FORCE
+	@mkdir -p $(@D)
+	@echo "CELL_AREA_UM2 = $(CELL_AREA_UM2), UTILIZATION = $(UTILIZATION)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/floorplan.sha256: FORCE
 	$(call stamp,flow/config.mk flow/die.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/scan_flops.tcl flow/pdn.tcl flow/check_grid.tcl flow/stage_setup.tcl flow/tracks.tcl flow/fastroute.tcl constraints/*.sdc)
@@ -69,7 +76,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # FLOORPLAN
 die: $(DIE_MK)
-$(DIE_MK): $(NETLIST) $(BUILD)/floorplan.sha256
+$(DIE_MK): $(NETLIST) $(BUILD)/floorplan.sha256 $(BUILD)/die.sha256
 	$(FLOW) DIE_MK=/dev/null RESULT=$(PROJECT_DIR)/$@ NETLIST=$(PROJECT_DIR)/$(NETLIST) UTILIZATION=$(UTILIZATION) \
 	CELL_AREA_UM2=$(CELL_AREA_UM2) RUN_SCRIPT=flow/die.tcl RUN_LOG_NAME_STEM=die run
 
