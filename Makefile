@@ -53,7 +53,7 @@ $(BUILD)/floorplan.sha256: FORCE
 	$(call stamp,flow/config.mk flow/die.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/scan_flops.tcl flow/pdn.tcl flow/check_grid.tcl flow/stage_setup.tcl flow/tracks.tcl flow/fastroute.tcl constraints/*.sdc)
 
 $(BUILD)/place.sha256: FORCE
-	$(call stamp,flow/config.mk flow/scan_stitch.tcl flow/scan_reorder.tcl flow/scan_order.py flow/export.tcl flow/report_timing.tcl)
+	$(call stamp,flow/config.mk flow/scan_stitch.tcl flow/port_buffers.tcl flow/scan_reorder.tcl flow/scan_order.py flow/export.tcl flow/report_timing.tcl)
 
 $(BUILD)/cts.sha256: FORCE
 	$(call stamp,flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl)

@@ -277,3 +277,5 @@ if {$stitched_flops != [llength $flops]} {
   error "$order_file places $stitched_flops of the [llength $flops] scan flops"
 }
 puts "scan chains: $chains chains, $lockups lockup latches"
+
+source [file join [file dirname [info script]] port_buffers.tcl]
