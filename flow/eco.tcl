@@ -36,7 +36,10 @@ report_tns -digits 3
 # alone (R11), so a round of the fast corner alone repairs hold last. Nets
 # that a round changes are timed on estimates until they are routed, and a
 # reset path repaired to +0.053 ns came back at -0.040 ns once routed (R16),
-# so a round of the slow corner alone repairs setup again before that.
+# so a round of the slow corner alone repairs setup again before that. The
+# hold round's routing left 3 capacitance and 2 slew misses at the slow
+# corner on nets that the round before had repaired (R30), so a last round
+# repairs the limits alone (ECO_LIMITS_ONLY).
 remove_fillers
 global_route -start_incremental
 if {"slow" in $::env(CORNERS)} {
@@ -58,9 +61,11 @@ if {"slow" in $::env(CORNERS)} {
     }
   }
 
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  if {![info exists ::env(ECO_LIMITS_ONLY)]} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  }
 }
-if {"fast" in $::env(CORNERS)} {
+if {"fast" in $::env(CORNERS) && ![info exists ::env(ECO_LIMITS_ONLY)]} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
 }
 detailed_placement
