@@ -1,22 +1,27 @@
 #!/usr/bin/env python3
-# Writes a copy of a routed DEF in which the last flop of chain 4 is cut out:
-# the scan output buffer takes the flop before it, so the chain is two flops
-# shorter than the longest and one scan flop is in no chain.
+# Writes a copy of a routed DEF in which the last flop of the first of the
+# shortest chains is cut out: the scan output buffer takes the flop before it,
+# so the chain is two flops shorter than the longest and one scan flop is in
+# no chain.
 # Words: the DEF, its scan chain description, the copy to write.
 import re
 import sys
 
-CHAIN = 4
-
 layout, description, out = sys.argv[1:]
-flops = []
+chains = {}
 current = None
 for line in open(description):
     head = re.match(r"chain (\d+) ", line)
     if head:
         current = int(head.group(1))
-    elif current == CHAIN and line.split()[:1] == ["flop"]:
-        flops.append(line.split()[-1])
+        chains[current] = []
+    elif current is not None and line.split()[:1] == ["flop"]:
+        chains[current].append(line.split()[-1])
+if len({len(flops) for flops in chains.values()}) != 2:
+    sys.exit(f"own_scan_chains_fault.py: expected chains of two lengths in {description}")
+shortest = min(len(flops) for flops in chains.values())
+CHAIN = min(chain for chain, flops in chains.items() if len(flops) == shortest)
+flops = chains[CHAIN]
 before, last = flops[-2], flops[-1]
 
 
