@@ -130,11 +130,11 @@ $(BUILD)/routed.def: $(BUILD)/global_route.def $(BUILD)/route.sha256
 	RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_routed run
 
 # ECO
-# Repair of the last setup, hold and limit violations in four rounds, each
+# Repair of the last setup, hold and limit violations in five rounds, each
 # on parasitics that the sign-off extractor gives the round before, with
 # incremental routing: limits, setup and hold at both corners, then setup at
 # the slow corner alone, then hold at the fast corner alone, then the limits
-# alone at the slow corner.
+# alone at the slow corner, twice.
 PARASITICS := $(BUILD)/parasitics
 EXTRACTOR := openroad
 EXTRACT = $(FLOW) OPENROAD_EXE=$(EXTRACTOR) NUM_CORES=1 RUN_SCRIPT=flow/extract.tcl
@@ -156,7 +156,11 @@ $(BUILD)/eco.def: $(BUILD)/routed.def $(BUILD)/eco.sha256
 	$(FLOW) ODB=$(FLOW_RESULTS)/5_4_eco_3.odb OUT=$(PROJECT_DIR)/$(BUILD)/eco_3 \
 	RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_eco_3 run
 	$(EXTRACT) DEF=$(PROJECT_DIR)/$(BUILD)/eco_3.def OUT=$(PROJECT_DIR)/$(PARASITICS)/eco_3 RUN_LOG_NAME_STEM=extract_eco_3 run
-	$(call ECO_ROUND,slow,5_4_eco_3,eco_3,5_4_eco) ECO_LIMITS_ONLY=1
+	$(call ECO_ROUND,slow,5_4_eco_3,eco_3,5_4_eco_4) ECO_LIMITS_ONLY=1
+	$(FLOW) ODB=$(FLOW_RESULTS)/5_4_eco_4.odb OUT=$(PROJECT_DIR)/$(BUILD)/eco_4 \
+	RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_eco_4 run
+	$(EXTRACT) DEF=$(PROJECT_DIR)/$(BUILD)/eco_4.def OUT=$(PROJECT_DIR)/$(PARASITICS)/eco_4 RUN_LOG_NAME_STEM=extract_eco_4 run
+	$(call ECO_ROUND,slow,5_4_eco_4,eco_4,5_4_eco) ECO_LIMITS_ONLY=1
 	$(FLOW) ODB=$(FLOW_RESULTS)/5_4_eco.odb OUT=$(PROJECT_DIR)/$(basename $@) \
 	RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_eco run
 

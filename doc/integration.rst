@@ -83,39 +83,17 @@ clock pin   function  ``shift``, ``capture`` notes
 
 The three clocks are asynchronous to each other in function and during MBIST, and the block synchronises every crossing itself. In ``shift`` and ``capture`` the tester drives all three pins from one 25 MHz waveform, so the SoC's test clock selection must route the tester clock to all three. Each clock pin is assumed to be driven by a ``sg13g2_buf_8``.
 
-The block contains its own clock trees. The insertion delay is the mean arrival at the block's registers in the functional mode (the mean of early and late arrival, ``sg13g2_buf_8`` driver included), and the port budgets count from it. Because in ``shift`` and ``capture`` one waveform drives all three, the flow delays the ``pclk`` and ``tck`` roots after the clock tree is built to within 50 ps of the ``clk`` registers' mean as the flow then estimates it. After routing and the ECO, sign-off of R22 read ``pclk`` 14 ps after ``clk`` and ``tck`` 188 ps before it at the slow corner, and met hold in ``shift`` and ``capture`` with that (+0.053 ns at worst).
+The block contains its own clock trees. The insertion delay is the mean arrival at the block's registers in the functional mode (the mean of early and late arrival, ``sg13g2_buf_8`` driver included), and the port budgets count from it. Because in ``shift`` and ``capture`` one waveform drives all three, the flow delays the ``pclk`` and ``tck`` roots after the clock tree is built to within 50 ps of the ``clk`` registers' mean as the flow then estimates it. @@SHIFTHOLD@@
 
-The macros' clock pins are clocked ahead of the registers, so that their input hold is met without delay cells (section Macro timing of the Ruhr-SVC specification). The flow places that branch to lead the registers' mean by ``MACRO_CLOCK_LEAD``, 0.8 ns, at the slow corner. The lead consists of buffer delay and therefore shrinks at the faster corners.
+The macros' clock pins are clocked ahead of the registers, so that their input hold is met without delay cells (section Macro timing of the Ruhr-SVC specification). The flow places that branch to lead the registers' mean by ``MACRO_CLOCK_LEAD``, 0.8 ns, at the slow corner, as it estimates the tree before routing. On the routed layout it is @@LEADSLOW@@ ns at the slow corner (table below). The lead consists of buffer delay and therefore shrinks at the faster corners.
 
-Release 1.1 (the ECO 1 layout, E4) keeps the clock trees of 1.0: its ECO adds no clock cell and holds the trunks' wiring and their spacing. Its figures, from ``make eco-clock-corners`` in R26 (``make signoff`` on a clean clone of commit 551a811, 25 December 2026), with the same method:
+The figures below were measured on the layout of @@RUN@@, with ``make own-clock-corners OWN_DIR=build/svc/checks_corners``. It times each corner in a session of its own, with that corner's cell and SRAM Liberty only, on sign-off's parasitics, which are the nominal extraction at the typical corner with its capacitance scaled by 1.12 for slow and 0.88 for fast.
 
-================== ======================== ======================== ========================
-clock pins (1.1)   slow (1.08 V, 125 C)     typical (1.2 V, 25 C)    fast (1.32 V, -40 C)
-================== ======================== ======================== ========================
-``clk`` registers  1.969 (1.878 to 2.140)   1.256 (1.200 to 1.360)   0.852 (0.815 to 0.918)
-``pclk`` registers 1.981 (1.901 to 2.060)   1.231 (1.184 to 1.282)   0.808 (0.780 to 0.844)
-``tck`` registers  1.781 (1.778 to 1.785)   1.131 (1.127 to 1.134)   0.767 (0.763 to 0.769)
-macros (``clk``)   1.229 (1.061 to 1.398)   0.814 (0.695 to 0.931)   0.577 (0.488 to 0.660)
-macro lead         0.740                    0.442                    0.276
-================== ======================== ======================== ========================
+@@CLOCKTABLE@@
 
-The ``clk`` registers' mean is 1 to 2 ps later than in 1.0. The ECO's wires add capacitance to some clock nets, most of it as coupling below the extraction's 0.1 fF threshold, which is counted to ground: in the slow-corner SPEF the clock root ``clknet_0_clk`` has 4.6 fF more than in 1.0 (192 fF before) and ``clknet_6_41_0_clk``, a net without the trunks' non-default rule, 8.7 fF more (90 fF before). Pin by pin, no clock pin of 1.1 arrives more than 8.6 ps (slow), 5.2 ps (typical) or 3.2 ps (fast) later or earlier than in 1.0, and the macros' pins move by 0.2 ps at most (``make eco-clock-shift`` on R26's databases). A first layout of the ECO (E3) had routed a new net beside the clock root at the default spacing and read 1.991 ns and a lead of 0.762 ns at the slow corner; it was not released (section Clock trunk spacing (E4) of the run record ECO 1: known write data for the first block after reset).
+All figures are in ns, given as the mean with the earliest and latest pin in parentheses. The counts are @@COUNTS@@ and the 40 clock pins of the 20 macros (``A_CLK`` and ``A_BIST_CLK``). The macro lead is the ``clk`` registers' mean less the macros' mean. @@SKEWSENTENCE@@ @@SIGNOFFCLOCKS@@
 
-Release 1.0's figures follow. The insertion delay and the lead were measured on the released database, the layout of R22 (a clean clone of commit 86a5d0b), with ``make own-clock-corners OWN_DIR=build/svc/checks_corners`` on 2026-12-24, using the scripts of commit 0135629. It times each corner in a session of its own, with that corner's cell and SRAM Liberty only. The parasitics are those of sign-off, which is the nominal extraction at the typical corner with its capacitance scaled by 1.12 for slow and 0.88 for fast. The flow's ``final_typ.spef``, ``final_slow.spef`` and ``final_fast.spef`` were used, and they equal sign-off's own files except for the date line.
-
-================== ======================== ======================== ========================
-clock pins         slow (1.08 V, 125 C)     typical (1.2 V, 25 C)    fast (1.32 V, -40 C)
-================== ======================== ======================== ========================
-``clk`` registers  1.967 (1.876 to 2.138)   1.255 (1.199 to 1.358)   0.852 (0.815 to 0.917)
-``pclk`` registers 1.981 (1.901 to 2.060)   1.231 (1.184 to 1.282)   0.808 (0.780 to 0.844)
-``tck`` registers  1.781 (1.778 to 1.785)   1.131 (1.127 to 1.134)   0.767 (0.763 to 0.769)
-macros (``clk``)   1.229 (1.062 to 1.398)   0.814 (0.695 to 0.931)   0.577 (0.488 to 0.660)
-macro lead         0.738                    0.441                    0.275
-================== ======================== ======================== ========================
-
-All figures are in ns, given as the mean with the earliest and latest pin in parentheses. The counts are 25,929 ``clk``, 2,267 ``pclk`` and 74 ``tck`` registers and the 40 clock pins of the 20 macros (``A_CLK`` and ``A_BIST_CLK``). The macro lead is the ``clk`` registers' mean less the macros' mean. Sign-off of R22 gives the same register means for ``clk`` and ``pclk`` at every corner, and 1 to 2 ps less for ``tck`` (1.779, 1.130 and 0.766 ns). That difference has not been traced; the ``tck`` domain contains one scan lockup latch, which the check counts at its rising clock arrival. Sign-off of R22 also read a clock skew of 0.261 ns and a port skew of 0.079 ns.
-
-The Liberty views give the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin, without the driver. The ``clk`` branch that the SoC sees is shorter to the macros than to the registers, which is why the earliest figure of the slow Liberty view's ``clk`` tree (0.949 ns at the smallest input transition) lies below the register range.
+The Liberty views give the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin, without the driver. The ``clk`` branch that the SoC sees is shorter to the macros than to the registers, which is why the earliest figure of the slow Liberty view's ``clk`` tree lies below the register range.
 
 Resets
 ------
@@ -219,7 +197,7 @@ A fail bit is 1 for a macro that failed. After a TAP reset the fail bits read al
 Hand-off views
 --------------
 
-``make handoff`` writes the views below from the routed database of the ECO, into ``build/svc_eco1/handoff`` (``make views`` writes those of release 1.0, into ``build/svc/handoff``), and ``make handoff-checks`` checks them as described in the run record Hand-off views.
+``make views`` writes the views below from the routed database, into ``build/svc/handoff``, and ``make handoff-checks`` checks them as described in the run record Hand-off views.
 
 ============================ ==============================================================
 view                         content
@@ -246,7 +224,8 @@ Known limits of this build
 
 - The build has two output pixels per cycle (``PIXELS_PER_CYCLE`` = 2), chosen by cell count. Four pixels per cycle would need 169,116 cells at synthesis, far above the planned 105,000 and above the size of about 150,000 cells at which the whole sign-off runs. A whole block takes 129 cycles, so the block composes four 1920x1080 views at about 30 frames/s, or two at 60.
 - A camera rotated by 20 degrees at unit scale splits every block into halves, which took 130 cycles a block in the rotated run, about 30 frames/s for four such views. This is a limit of the architecture (two-block windows of 64 x 16 pixels).
-- The GDS carries no metal fill, and the kit's density rules have not been run on it (sign-off's drc of release 1.1 notes that density was not checked). The SoC's fill and its density check cover the block's area. The kit's main and extra DRC rules pass on release 1.1's GDS (run D3 in the run records, section ECO 1), with the SRAM macros taken as the kit's black boxes.
+- The GDS carries no metal fill, and the kit's density rules have not been run on it (sign-off's drc notes that density was not checked). The SoC's fill and its density check cover the block's area. The kit's main DRC deck passes on release 1.2's GDS in the whole sign-off. Its extra rules have not been run on this GDS; they passed on release 1.1's (run D3 in the run records, section ECO 1), with the SRAM macros taken as the kit's black boxes.
+- The core-domain skew over every sink of the core clock, the macros' clock pins included, is over its 0.7 ns limit at the slow corner (section Clocks), because the macros are clocked ahead of the registers by design. Over the registers alone it is within the limit.
 
 The rows still open in ``signoff/pending`` stand as follows. They are the project's own: none is a check of sign-off, whose whole run passed on R22.
 

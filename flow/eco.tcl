@@ -38,8 +38,10 @@ report_tns -digits 3
 # reset path repaired to +0.053 ns came back at -0.040 ns once routed (R16),
 # so a round of the slow corner alone repairs setup again before that. The
 # hold round's routing left 3 capacitance and 2 slew misses at the slow
-# corner on nets that the round before had repaired (R30), so a last round
-# repairs the limits alone (ECO_LIMITS_ONLY).
+# corner on nets that the round before had repaired (R30), so two last
+# rounds repair the limits alone (ECO_LIMITS_ONLY). A buffer that the first
+# of them adds in a window channel can be routed round a macro (652 fF for
+# 280 um in a development build), which the second then repairs on its routed wire.
 remove_fillers
 global_route -start_incremental
 if {"slow" in $::env(CORNERS)} {

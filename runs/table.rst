@@ -47,6 +47,11 @@ E3    ECO 1 on R24     --          --       +0.050   146,913    --              
 R25   make signoff     --          --       --       147,440    0 / 0             --    stopped in sign-off, for E4's fix
 R26   make signoff     +0.333      0        +0.053   147,440    0 / 0             0     4,242,428 final
 E4    ECO 1 on R26     --          --       +0.053   146,913    --                0     --
+R27   routed, GDS      -0.333      -4.717   +0.058   148,460    77 / 72 (0.1),    0 *   4,320,549 global route
+                                                       0 (none kept)
+R28   routed, GDS      -0.297      -0.297   --       148,460    0 / 0             0 *   --
+R29   make signoff     --          --       --       148,460    --                --    stopped in sign-off
+R30   make signoff     -0.306      -0.306   @@H@@   148,460    0 / 0             @@D@@     @@A@@
 D1    DRC of E4        --          --       --       --         --                --    extra rules: time-out, no verdict
 D2    DRC of E4        --          --       --       --         --                --    stopped with the session
 D3    DRC of E4        --          --       --       --         --                0     extra rules: drc PASS
@@ -92,6 +97,10 @@ Records:
   R22 and R23 and the release run: the flow's timing on sign-off's parasitics,
   the global-route overflow and its fix, the hold buffers, the scan order
   and the signed-off figures.
+- ``release12.rst``: R27 to R30, the layouts of the repaired RTL, the cases
+  that release 1.1 failed with their repairs and tests, the fill-to-pixel
+  measurement, the read-latency runs and the restored constraints; R30 is
+  release 1.2.
 - ``handoff.rst``: the hand-off views and their checks.
 - ``signoff_r5_excerpt.txt`` and ``signoff_r10_excerpt.txt``: the check
   lines of the two whole sign-off runs.
