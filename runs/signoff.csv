@@ -2,19 +2,19 @@ name,figure,value
 svc,bench_block_cycles,129
 svc,bench_mbist_cycles,5157
 svc,bench_rotated_block_cycles,130
-svc,cell_area_um2,3.11572e+06
+svc,cell_area_um2,3.1746e+06
 svc,core_area_um2,6.32462e+06
 svc,die_area_um2,6.46522e+06
-svc,excepted_endpoints,32852
-svc,exceptions,27
-svc,hold_slack_ns,0.052679
+svc,excepted_endpoints,32888
+svc,exceptions,26
+svc,hold_slack_ns,0.06185
 svc,max_delays_ns,47.8125
 svc,period_ns,7.8125
-svc,power_mw,208.677
-svc,setup_slack_ns,0.073141
-svc,synth_cells,147440
-svc,timed_endpoints,260101
-svc,wire_length_um,1.28134e+07
+svc,power_mw,210.543
+svc,setup_slack_ns,0.229477
+svc,synth_cells,148440
+svc,timed_endpoints,289000
+svc,wire_length_um,1.37274e+07
 svc_eco1,bench_block_cycles,129
 svc_eco1,bench_mbist_cycles,5157
 svc_eco1,bench_rotated_block_cycles,130

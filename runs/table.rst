@@ -47,11 +47,13 @@ E3    ECO 1 on R24     --          --       +0.050   146,913    --              
 R25   make signoff     --          --       --       147,440    0 / 0             --    stopped in sign-off, for E4's fix
 R26   make signoff     +0.333      0        +0.053   147,440    0 / 0             0     4,242,428 final
 E4    ECO 1 on R26     --          --       +0.053   146,913    --                0     --
-R27   routed, GDS      -0.333      -4.717   +0.058   148,460    77 / 72 (0.1),    0 *   4,320,549 global route
-                                                       0 (none kept)
-R28   routed, GDS      -0.297      -0.297   --       148,460    0 / 0             0 *   --
-R29   make signoff     --          --       --       148,460    --                --    stopped in sign-off
-R30   make signoff     -0.306      -0.306   @@H@@   148,460    0 / 0             @@D@@     @@A@@
+R27   routed, GDS      -0.333      -4.717   +0.058   148,440    77 / 72           0 *   4,320,549 global route
+R28   routed, GDS      -0.297      -0.297   --       148,440    0 / 0             0 *   --
+R29   make signoff     --          --       --       148,440    --                --    stopped in sign-off
+R30   make signoff     -0.306      -0.306   +0.061   148,440    0 / 0             0     4,301,191 final
+R31   make signoff     --          --       --       148,440    --                --    stopped in the flow
+R32   make signoff     --          --       --       148,440    0 / 0             --    stopped in sign-off
+R33   make signoff     -0.306      -0.306   +0.062   148,440    0 / 0             0     4,301,309 final
 D1    DRC of E4        --          --       --       --         --                --    extra rules: time-out, no verdict
 D2    DRC of E4        --          --       --       --         --                --    stopped with the session
 D3    DRC of E4        --          --       --       --         --                0     extra rules: drc PASS

@@ -2,100 +2,95 @@
 
 Ruhr-SVC is the surround-view compositor of an automotive vision SoC. It warps four cameras through sparse meshes into up to four output views, one 32x8 block at a time: two camera engines with bilinear filters, a seam blender, a 256-bit AXI4 read manager and a 128-bit AXI4 write manager, APB4 configuration, an IEEE 1149.1 TAP, full scan and memory BIST. It is one flat block, `svc` (top `svc_top`), in IHP SG13G2 at a 128 MHz core clock, with 20 SRAM macros. This build has `PIXELS_PER_CYCLE` (P) = 2: each engine filters two output pixels a cycle, a block takes 129 cycles, and four 1920x1080 views run at about 30 frames/s (two views at 60). P = 4 would take 65 cycles a block and 60 frames/s for four views, but it came to 169,116 cells against the 147,440 of P = 2 (`runs/pixels_per_cycle.rst`), which is why P = 2 was built.
 
-![Floorplan of the signed-off layout R22: window and mesh SRAMs, window channels, logic band, pin groups and supply taps](doc/images/svc_floorplan.png)
+![Floorplan of layout R33 on main: window and mesh SRAMs, window channels, logic band, pin groups and supply taps](doc/images/svc_floorplan.png)
 
 ## Releases
 
-The current release is **1.1** (tag `v1.1`), signed off. It is release 1.0's routed layout with ECO 1, a functional ECO that removes the unknown write data of the first block after a reset. In four-state simulation 1.0 wrote the first rows of block 0 as X: the second camera's engine, in a block with one camera, reads window words that no fill has written and passes them to the blender, where a weight of exactly 0 multiplies them. In silicon that gives the right pixels (two-state runs from random register and memory contents pass on 1.0, `runs/bench_runs.rst`), but a gate-level simulation of the chip sees unknown W data after every reset. ECO 1 takes the second camera's pixels into the blend only for blending groups (`eco/`, specification section Seam blend, `runs/eco1.rst`). It changes the next state of 48 registers, adds 59 cells (55 of the patch, 4 repair buffers) and moves or removes none; the ECO stage routes its nets with every other net's wiring held, and keeps the clock trunks' non-default spacing.
+The current release is **1.1** (tag `v1.1`), signed off. Release 1.2 is in progress on `main`: a new layout of the repaired RTL, which sign-off passes whole (SIGNOFF PASS, R33) while `make signoff` fails on one view check, so it is not released yet.
 
-Both releases are rebuilt and signed off by one `make signoff` on a clean clone of commit 551a811 (run R26, 25 December 2026, 176.5 min, exit status 0): release 1.0 first, then ECO 1 on its database (layout E4).
+Release 1.1 fails seven cases with legal input, and the RTL on `main` repairs them:
 
-| | release 1.1 (current) | release 1.0 |
-|---|---|---|
-| RTL | frozen RTL with the patches in `eco/`, applied by `make eco-sources` | frozen RTL, commit 5b106a7 |
-| layout | E4: 1.0's layout with 59 cells added, none removed or moved, 167 nets rerouted (59 new and 108 whose wiring or connections changed; the stage routed the patch's 104 nets and released 54 + 5 held nets that lay over new pins); picture `doc/images/eco1.png` (R26, commit 551a811) | R22 (commit 86a5d0b), rebuilt equal by R23 (ec38c7f), R24 (7feb23b) and R26 (551a811) |
-| whole sign-off | SIGNOFF PASS, 29 checks: frozen 6 of 6, goals 8 of 8, slack 78 of 78 (setup +0.073 ns, hold +0.053 ns), rtl and equiv on the patched RTL (R26, `runs/signoff_r26_eco1_excerpt.txt`) | SIGNOFF PASS, 28 checks (R22, R23, R24, R26, `runs/signoff_r26_excerpt.txt`) |
-| release run | SIGNOFF PASS on E4 (R26's database, commit 551a811): 31 checks passed, among them lock (the locked limits compared) and record, 61 min (`runs/signoff_release11_excerpt.txt`) | SIGNOFF PASS on R22 (`runs/signoff_release_excerpt.txt`) |
-| own checks, view checks, fault cases | pass (R26): scan shift, MBIST, reset, utilization 62.0%, skew 0.263 ns, hold buffers 0.55%, stitching 2.58%, bench figures, views, clock coupling, insertion delay at three corners | pass (R22, R23, R24, R26) |
-| bench in four states | 12 of 12 pass; 12 of 12 from each of three random starts | 8 of 12 runs fail (unknown rows); two-state runs pass |
-| kit's extra DRC rules | drc PASS on E4's GDS in run D3 (`signoff run signoff/svc_eco1_drc.toml --only drc`, patience 12, 240 min): 862 KLayout rules of the main deck and the extra rules, 0 markers (`runs/signoff_d3_drc_excerpt.txt`); D1 had stopped at the 180-minute time-out with no verdict | last run whole on R5 |
+- a core reset while the done request crossed could report an aborted frame as DONE, or drop a frame's errors (the done's tag, abort flag and errors, and the MBIST results, now hold through a core reset);
+- a START accepted just as the core granted MBIST was never run and was reported ABORTED (it now stays pending and runs after the MBIST run, ending with DONE);
+- after a TAP reset, MBIST_STATUS read an earlier run's pass, and a status read as a run ended showed done beside the previous fail bits (the TAP takes a done only after it has seen it low with its run requested, and bit 0 is set with the copy);
+- at P = 2 a first pixel could leave 15 cycles after the completing beat, against the limit of 14 (the fill buffer now drains word by word into the macros' write queues);
+- the engines' `fill_to_pixel` assertion and the footprint stage's handshake assertions fired on legal input.
 
-1.1 changes no port, pin, pin order, outline, placed cell or clock tree cell of 1.0 (sign-off's frozen check), so 1.0's floorplan, integration notes and port budgets hold; the hand-off views of 1.1 come from `make handoff`. The first ECO layout, E3, was signed off too (R24), but its router ran one new net beside the clock root at the default spacing, 46 fF of coupling; E4 holds the trunks' spacing, and E3 was not released (`runs/eco1.rst`, Clock trunk spacing (E4)).
+Each case has a test in the bench that fails on 1.1's RTL (`runs/release12.rst`). The same layout times `scan_en` in the `capture` mode against its 20 ns budget, and the own skew check measures the core-domain skew over every sink of the core clock as well as over the registers; the first is met, the second is a miss listed in `signoff/pending`. Release 1.1's ECO 1 is part of the RTL now.
 
-Excerpts: `runs/signoff_r26_excerpt.txt` and `runs/signoff_r26_eco1_excerpt.txt` (check lines of R26's two whole sign-offs), `runs/signoff_release11_excerpt.txt` (the release run of 1.1), `runs/signoff_r22_excerpt.txt`, `runs/signoff_r22_paths.txt` and `runs/signoff_release_excerpt.txt` (1.0), `runs/signoff.csv` (figures written by `--record`: `svc` from R22, found again by R24 and R26; `svc_eco1` from R26); the run records are in `runs/table.rst`, `runs/eco1.rst` and `runs/closure_signoff.rst`.
+| | main (release 1.2 candidate) | release 1.1 (current) | release 1.0 |
+|---|---|---|---|
+| RTL | repaired RTL (ECO 1's patch and the repairs, commits 6342a9e to 015b420) | frozen RTL with the patches in `eco/` | frozen RTL, commit 5b106a7 |
+| layout | R33, the flow from synthesis on (picture above) | E4: ECO 1 on 1.0's database | R22 |
+| whole sign-off | SIGNOFF PASS, 28 checks (R33, `runs/signoff_r33_excerpt.txt`) | SIGNOFF PASS (R26) | SIGNOFF PASS (R22, R23, R24, R26) |
+| `make signoff` | fails on one item: the slow Liberty view's hold check of `axi_wr_awready` (R33); every other own check, view check and fault case passes | passed (R26) | passed (R22 to R26) |
+| release run | not run | SIGNOFF PASS on E4 | SIGNOFF PASS on R22 |
+| kit's extra DRC rules | not run on this GDS | drc PASS (run D3, 240 min) | last run whole on R5 |
 
-## RTL freeze
+Releases 1.1 and 1.0 are rebuilt at their tags: `make signoff` at `v1.1` (commit 021e52b) builds 1.0 and ECO 1 on its database and signs off both. Their ECO scripts and patches (`eco/`, `scripts/eco.mk`, `flow/eco_functional.tcl` and the other `flow/eco_*.tcl` files of ECO 1, `signoff/svc_eco1*.toml`) stay in the tree for that, outside the build and CI of `main`, and `eco/` no longer applies to the RTL, which holds its patch. `signoff/svc_eco2.limits.toml` holds the locked limits for a second ECO; the repairs were made as a new layout instead, so no configuration includes it.
 
-The RTL is frozen at commit 5b106a7. Later RTL changes need a reason from a report, a review or a failing test; none was made.
+## RTL
+
+The RTL on `main` is that of commit 015b420. It differs from 1.0's frozen RTL (commit 5b106a7) only by ECO 1's patch and the repairs above, each with a failing test as its reason.
 
 | figure | value | run |
 |---|---|---|
-| cells after synthesis | 147,440 (137,068 logic, 28,268 registers) | R22 |
-| standard-cell area, routed | 3,115,722 um2 | R22 |
-| macro area | 1,126,706 um2 (16 of 64x64, 4 of 512x32) | R22 |
-| die | 5090.40 x 1270.08 um (6,465,215 um2), core 5070.24 x 1247.40 um | R22 |
+| cells after synthesis | 148,440 (28,302 registers) | R33 |
+| standard-cell area, routed | 3,174,603 um2 | R33 |
+| macro area | 1,126,706 um2 (16 of 64x64, 4 of 512x32) | R33 |
+| die | 5090.40 x 1270.08 um (6,465,215 um2), core 5070.24 x 1247.40 um, the outline of the RTL freeze | R33 |
 
 ## Targets and results
 
-Release 1.1 is layout E4 in R26 (`make signoff` on a clean clone of commit 551a811); release 1.0 is R22 (`make signoff` on a clean clone of commit 86a5d0b), whose figures R26 found again unchanged. A row that names another run says so.
+The column for `main` is layout R33 (`make signoff SIGNOFF_RECORD=--record` on a clean clone of commit a0f912a); the column for 1.1 repeats its figures (E4, R26).
 
-| target | specification | release 1.1 (E4, R26) | release 1.0 (R22) | result |
+| target | specification | main (R33) | release 1.1 (E4, R26) | result on main |
 |---|---|---|---|---|
-| setup, four modes, three corners | WNS >= 0 at 128 MHz | +0.073 ns (func and mbist, slow corner); the flow's routed timing +0.072 ns | +0.073 ns; the flow +0.072 ns | pass |
-| hold, four modes, three corners | WNS >= 0 | +0.053 ns (fast corner); the flow +0.0535 ns | +0.053 ns; the flow +0.0527 ns | pass |
+| setup, four modes, three corners | WNS >= 0 at 128 MHz | +0.229 ns (func and mbist, slow corner); the flow's routed timing +0.228 ns | +0.073 ns | pass |
+| hold, four modes, three corners | WNS >= 0 | +0.062 ns (fast corner); the flow +0.040 ns | +0.053 ns | pass |
+| `scan_en` in a signed-off mode | 20 ns budget, setup and hold | timed in `capture`: setup +3.83 ns (slow), hold +0.103 ns (fast) at the SE pins and clock-gate enables | held by case analysis in every mode, not timed | pass |
 | slew, capacitance, fanout | within limits | 37 of 37 items | 37 of 37 | pass |
 | crossings bounded and listed | every crossing | 17 of 17, 33 of 33 (constrained), 3 of 3 (exceptions) | the same | pass |
 | DRC (kit's main deck), LVS, antenna, routing | clean | clean | clean | pass |
-| kit's extra DRC rules | clean | 0 markers, drc PASS (run D3 on R26's database, commit eeb9154's configuration; the single-thread part with 179 rule outputs took 223 min); SRAM macros are the kit's black boxes, density not checked | not run since R5 | pass |
-| ECO: frozen ports, pins, pin order, outline, placement, clock tree | unchanged | 0 changes each | -- | pass |
-| ECO: cells added, removed, moved; nets rerouted | <= 70, 0, 0; <= 180 | 59, 0, 0; 167 | -- | pass |
-| clock trunk coupling added by the ECO | <= 2 fF on any net with the non-default rule (own target) | +0.00 fF of listed coupling (E3: +45.95 fF) | -- | pass (own check; coupling under 0.1 fF not compared) |
-| clock arrival shift by the ECO | <= 0.02 ns at every clock pin and corner (own target) | at most 0.0086 ns (slow), 0.0052 ns (typical), 0.0032 ns (fast), on R26's databases, run after R26 with commit b2b437f's check | -- | pass (own check, not yet run inside a whole `make signoff`) |
-| equivalence of the routed netlist with the RTL | equal | equal to the patched RTL, with scan_en = 0; 816 of 90,175 compare points rest on 20,000 random cycles, not a proof | equal; 818 points on random cycles | pass (sign-off's note) |
-| static IR drop at the workload's power | <= 1.6% | VDD 0.754% (9.04 mV), VSS 0.725% | VDD 0.754% (9.05 mV), VSS 0.725% | pass |
-| power, workload | | 208.5 mW at the typical corner | 208.7 mW | |
-| die area | <= 6,466,000 um2 | 6,465,215 um2 | 6,465,215 um2 | pass |
+| kit's extra DRC rules | clean | not run on this GDS | 0 markers (run D3) | not run |
+| equivalence of the routed netlist with the RTL | equal | equal, with scan_en = 0; 813 of 90,277 compare points rest on 20,000 random cycles, not a proof | 816 of 90,175 | pass (sign-off's note) |
+| static IR drop at the workload's power | <= 1.6% | VDD 0.791% (9.50 mV), VSS 0.781% (9.37 mV) | VDD 0.754%, VSS 0.725% | pass |
+| power, workload | | 210.5 mW at the typical corner | 208.5 mW | |
+| die area | <= 6,466,000 um2 | 6,465,215 um2 | the same | pass |
 | block cycles, sustained four views | <= 130 at P = 2 | 129.0 | 129.0 | pass |
 | block cycles, every block split (20 degrees) | <= 130 at P = 2 | 130.0 | 130.0 | pass |
-| cells | about 105,000 | 1.0's plus 59 (the patched RTL synthesizes to 146,913) | 147,440 at P = 2 (169,116 at P = 4) | over the estimate |
-| starting utilization | 62% | 62.0% (1.0's floorplan) | 62.0% | pass (own check) |
-| core-domain skew | <= 0.7 ns | 0.263 ns over the registers | 0.262 ns (sign-off: 0.261 ns) | pass (own check) |
-| hold buffers | < 2% of cell area | 0.55% (17,141 um2) | 0.55% | pass (own check) |
-| scan | 16 chains within one flop, stitching <= 3% of wirelength | as 1.0 (no flop added) | 1,766 or 1,767 flops, 2 lockup latches; stitching 2.58%, counted as the routed length of nets that serve only the chain plus, on nets that the function shares, the distance from each scan input to the nearest other pin (own check); the whole distance between chain neighbours, which the scan description prints, is 4.46% | pass (own check) |
-| scan shift, MBIST, four-state reset on the final netlist | pass | all 16 chains, all 20 macros with a fault caught, every control output known | the same | pass (own checks) |
-| bench in four states and from random starts | every run passes | 12 of 12, and 12 of 12 from each of seeds 1 to 3 | 8 of 12 fail in four states (unknown rows); random starts pass | pass on 1.1 |
-| fill to first pixel | <= 14 cycles | at most 13 over 114 waited parts (P = 2) | the same | pass (own check, measurement) |
+| cells | about 105,000 | 148,440 at synthesis (28,302 registers) | 1.0's 147,440 plus 59 | over the estimate |
+| starting utilization | 62% | 62.1%, the core sized for a given area to keep the outline | 62.0% | pass (own check) |
+| core-domain skew over the registers | <= 0.7 ns | 0.292 ns (slow corner) | 0.263 ns | pass (own check) |
+| core-domain skew over every sink of the core clock | <= 0.7 ns | 0.940 ns at the slow corner (registers 1.788 to 2.081 ns, macro clock pins from 1.141 ns); 0.576 ns typical, 0.359 ns fast | 1.08 ns (slow), not counted | **miss** (own check, listed in `signoff/pending`): the macro clock pins are clocked ahead of the registers by design |
+| hold buffers | < 2% of cell area | 1.27% (40,287 um2) | 0.55% | pass (own check) |
+| scan | 16 chains within one flop, stitching <= 3% of wirelength | chains 0 to 4 of 1,769 flops, 5 to 15 of 1,768, 2 lockup latches; stitching 2.38% | 1,766 or 1,767 flops, 2.58% | pass (own check) |
+| scan shift, MBIST, four-state reset on the final netlist | pass | all 16 chains, all 20 macros with a fault caught, every control output known | pass | pass (own checks) |
+| bench in four states and from random starts | every run passes | 12 of 12 in four states, and 12 of 12 from each of seeds 1 to 3 | 12 of 12 each, on 1.1's bench | pass |
+| repaired cases | a failing test each on 1.1 | the `mbist`, `resets`, `axi` and `geometry` runs fail on 1.1's RTL and pass on main | -- | pass |
+| fill to first pixel | <= 14 cycles | at most 14 over 147 waited parts of the bench (own monitor); at most 14 over about 120,000 waited parts in scratch frames (P = 2) | 15 in about 1 of 24,000 waited parts | pass (own check, measurement) |
 | MBIST | <= 20,000 core cycles | 5,157 | 5,157 | pass |
-| coverage | 90% of lines and branches | 98.9% lines, 97.5% branches (patched sources) | 98.9%, 97.5% | pass |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | 86.7% (26 of 30), 85% (17 of 20), patched sources | the same | pass |
-| global-route overflow before detailed routing | none | -- (not routed anew) | none (217 tracks on R10, 14 on R17, 41 on R20) | pass (own check) |
-| placed setup WNS | no worse than -0.39 ns | -- (not placed anew) | +0.333 ns, flow estimate before the tree | pass (own check) |
-| hand-off views | each checked | abstract, Liberty at three corners within 0.05 ns of sign-off, SDC of four modes, pin order, SPEF, TAP table | the same | pass (own checks) |
+| coverage | 90% of lines and branches | 99.1% lines, 98.1% branches | 98.9%, 97.5% | pass |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | the same | pass |
+| global-route overflow before detailed routing | none | none (Metal2 keeps no reserve) | -- | pass (own check) |
+| placed setup WNS | no worse than -0.39 ns | -0.306 ns, flow estimate before the tree | -- | pass (own check) |
+| hand-off views | each checked | abstract, SDC of four modes, pin order, SPEF and TAP table pass; the slow Liberty view's hold check of `axi_wr_awready` reads 1.373 ns against sign-off's 1.258 ns, 0.115 ns over the 0.05 ns tolerance | each passed | **miss** (listed in `signoff/pending`) |
 
 ## State
 
-Closed: the specification, interface and review table; the RTL at size, frozen; the testbench with its reference model; constraints for `func`, `shift`, `capture` and `mbist`; floorplan, grid, placement, scan order, clock trees, routing with no global-route overflow, a three-round ECO on sign-off's parasitics, and GDS; the whole sign-off with SIGNOFF PASS; the hand-off views and their checks; the project's own checks, each seen to fail on a bad input; ECO 1 (release 1.1) with its own whole sign-off and release run, both SIGNOFF PASS, the four-state bench runs passing whole, and sign-off's drc with the kit's extra rules on its GDS (run D3, drc PASS).
+Done on `main`: the seven cases that release 1.1 fails are repaired in the RTL, each with a bench test that fails on 1.1; the specification, interface and integration notes say what the repaired design does; `scan_en` is timed in the `capture` mode; the layout R33 is built from a clean checkout with the outline of the RTL freeze, routed with no global-route overflow and no router violation, and signed off whole with SIGNOFF PASS.
 
-Open (`signoff/pending`): the split-block cost at P = 4 (130 cycles a block at P = 2 when every block splits, within the goal; the halves alone take 66 at P = 4), the fill-to-pixel bound at P = 4 (at most 13 cycles at P = 2 by measurement, not by proof; 16 at P = 4 in a scratch run), and placed hold at -0.561 ns before the clock tree (repaired after it; sign-off hold +0.053 ns). Open besides: the kit's density rules, which no configuration of the project runs (sign-off notes that density was not checked; the block has no metal fill, so the SoC's fill and density check cover it, as the integration notes say); the clock coupling check sees only the coupling that the SPEF lists, not coupling under 0.1 fF that the extraction counts to ground (the clock root gains 4.6 fF of capacitance in 1.1, 2.4%), and clock nets without the non-default rule have no spacing guard in the ECO's routing; the own clock shift check bounds their effect at 8.6 ps on any clock pin, but has run only on R26's databases, not inside a whole `make signoff` (`runs/eco1.rst`); sign-off's RTL comparison rests on random simulation for 816 compare points (818 in 1.0) in the bilinear filters; the worst setup path (+0.073 ns) runs through a size-1 gate that takes 1.388 ns (`runs/closure_signoff.rst`).
+Open, with figures (`signoff/pending`):
 
-## Release 1.1
+- the core-domain skew over every sink of the core clock, 0.940 ns at the slow corner against 0.7 ns, because the macro clock pins lead the registers by design (0.292 ns over the registers alone);
+- the slow Liberty view's hold check of `axi_wr_awready`, 0.115 ns optimistic against sign-off; the port's input buffer stands about 1.2 mm from its pin (330 fF on the pin, a 0.83 ns edge), and `make signoff` fails on this check;
+- the split-block cost at P = 4, the fill-to-pixel bound at P = 4 (17 cycles in scratch runs; at P = 2 at most 14 by measurement, not by proof) and placed setup and hold before the clock tree (-0.306 and -0.489 ns, repaired after it).
 
-Release 1.1 is the commit tagged `v1.1`, the last commit of the records below. Its layout is E4, which R26 built from commit 551a811 on release 1.0's database; the commits after 551a811 change no input of either layout (records, excerpts and documents). The clock shift check and the runs of the kit's extra DRC rules (D1 to D3) came after the tag, on the same database; they change no input of the layout either. Every figure of release 1.1 in this README comes from R26 unless a row names another run.
+Open besides: the kit's extra DRC rules and density rules, not run on this GDS; sign-off's RTL comparison rests on random simulation for 813 compare points in the bilinear filters; `scan_en`'s hold in the `capture` mode (+0.103 ns at the fast corner, against +0.062 ns for the worst hold of the layout) is met without repair, because the flow's own constraints still cut that hold; the bench's frame time limit (40 `pclk` cycles a block) is shorter than a block at P = 2, so frames of more than about 190 blocks would time out (the bench's own frames are far smaller).
 
-- Verdicts: whole sign-off of `svc_eco1` in R26 SIGNOFF PASS (29 checks passed, among them frozen and goals); release run `signoff run signoff/svc_eco1.toml --release` on R26's database SIGNOFF PASS (31 passed, among them lock and record; `runs/signoff_release11_excerpt.txt`); `make signoff` of R26 passed with both sign-offs and every own check, view check and fault case, among them the netlist simulations of scan shift and MBIST on the ECO's netlist, the four-state reset check, the bench runs in four states and from random starts, and the clock coupling check.
-- Views (`make handoff`, into `build/svc_eco1/handoff`, not committed): the same set as 1.0's, each checked the same way; the LEF abstract, pin order and scan chain description equal 1.0's byte for byte in R26, since ports, pins and chains are frozen.
-- Signed off: the same modes, corners and clocks as 1.0.
-- Kit's extra DRC rules: `signoff run signoff/svc_eco1_drc.toml --only drc` on R26's database (run D3, 25 December 2026, configuration of commit eeb9154 with patience 12) gave drc PASS, 3 of 3 items, 862 KLayout rules with 0 markers, in 240 min (`runs/signoff_d3_drc_excerpt.txt`, `runs/eco1.rst`, Extra DRC rules). The first try, D1, without the patience setting, was stopped by the 180-minute time-out in the part with 179 rule outputs, which runs on one thread and took 223 min in D3.
-- Open, with figures: the kit's density rules, not run (no metal fill in the block); the clock coupling that the own check does not see (coupling under 0.1 fF, clock nets without the non-default rule), whose effect the clock shift check bounds at 8.6 ps a clock pin (run on R26's databases, not yet inside `make signoff`); 816 compare points of the RTL comparison on random simulation; the three rows of `signoff/pending`, unchanged from 1.0.
+## Releases 1.1 and 1.0
 
-## Release 1.0
-
-Release 1.0 is the commit tagged `v1.0`, the last commit of the records below. Its layout is the one that R22 built from commit 86a5d0b and R23 rebuilt from commit ec38c7f; the commits after 86a5d0b change no input of the layout (the verdict match of `make signoff`, the tools notes, the recorded figures, records and documents). Every figure of release 1.0 in this README comes from R22 and R23 unless a row names another run.
-
-- Verdicts: whole sign-off of R22 and of R23 SIGNOFF PASS (28 checks passed); release run on R22's database SIGNOFF PASS (30 passed, `runs/signoff_release_excerpt.txt`); `make signoff` of R23 passed with every own check, including the netlist simulations of scan shift through all 16 chains and of MBIST through the TAP with one faulty macro caught and `rst_n` pulsed around Capture-DR.
-- Views (`make views`, then called `make handoff`, into `build/svc/handoff`, from the final database, not committed): GDS with the macros' layout, LEF abstract with the twelve TopMetal1 supply taps, Liberty at the slow, typical and fast corners, the final netlist, SPEF at the slow and fast corners, SDC of `func`, `shift`, `capture` and `mbist`, the pin order, the scan chain description and the TAP instruction table; each checked (`runs/handoff.rst`).
-- Signed off: the modes `func`, `shift`, `capture` and `mbist`, each at `slow_1p08V_125C`, `typ_1p20V_25C` and `fast_1p32V_m40C`, with `clk` at 128 MHz, `pclk` at 50 MHz and `tck` at 25 MHz in function (25 MHz for all three in `shift` and `capture`).
-- Open, with figures: the split-block cost and the fill-to-pixel bound at P = 4 and placed hold at -0.561 ns before the tree (`signoff/pending`); the 818 compare points of the RTL comparison that rest on random simulation; the kit's extra DRC rules and density, which sign-off did not run; unknown write data of the first block after a reset in four-state simulation (no wrong pixel in two states; removed by ECO 1).
+Release 1.1 (tag `v1.1`) is release 1.0's routed layout with ECO 1, which removed the unknown write data of the first block after a reset in four-state simulation. Its whole sign-off and release run passed (R26), and the kit's extra DRC rules passed on its GDS (run D3). Release 1.0 (tag `v1.0`) is the layout of R22. Both fail the seven cases above. Their records are `runs/eco1.rst` and `runs/closure_signoff.rst`, and their check lines `runs/signoff_r26_excerpt.txt`, `runs/signoff_r26_eco1_excerpt.txt`, `runs/signoff_release11_excerpt.txt`, `runs/signoff_d3_drc_excerpt.txt`, `runs/signoff_r22_excerpt.txt` and `runs/signoff_release_excerpt.txt`.
 
 ## Hand-off
 
@@ -107,11 +102,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/svc.toml --only lock,design,bench,coverage,mutants`, the flow at full size from synthesis through detailed routing, the ECO and GDS, `signoff run --early` on the placed DEF, equivalence of the routed netlist with the RTL, the floorplan, routing, overflow and power-source checks with their fault cases, the placed slack check against `signoff/pending`, and `signoff run --only slack,electrical` on the routed layout.
+It runs `signoff run signoff/svc.toml --only lock,design,bench,coverage,mutants`, the twelve bench runs in four states with their fault case, the flow at full size from synthesis through detailed routing, the routed repair rounds and GDS, `signoff run --early` on the placed DEF, equivalence of the routed netlist with the RTL, the floorplan, routing, overflow and power-source checks with their fault cases, the placed slack check against `signoff/pending`, and `signoff run --only slack,electrical` on the routed layout.
 
-CI also applies the ECO's patches (`make eco-sources`), runs `signoff run signoff/svc_eco1.toml --only lock,design,bench` on the patched copy, and runs the twelve bench runs in four states on it with their fault case.
-
-The sign-off of the block is `make signoff`: every stage of release 1.0 from a clean checkout, the routed timing of each mode and corner, the hand-off views, `signoff run signoff/svc.toml` whole, the own checks (among them the scan shift and MBIST simulations of the final netlist) and the view checks with their fault cases; then the ECO stage on that database, its views, `signoff run signoff/svc_eco1.toml` whole, and the same own checks and view checks on the ECO's database, with the bench runs in four states and from random starts on the patched sources, the clock coupling check (no clock trunk net gains more than 2 fF of coupling from the ECO's wires) with its fault case, the insertion delay and macro clock lead at three corners, and the clock shift check (no clock pin of the ECO's database more than 0.02 ns from the release's arrival at any corner) with its fault case. It fails unless both sign-offs say SIGNOFF PASS and every check passes. `make handoff` writes the views of the ECO's database into `build/svc_eco1/handoff` (the release's into `build/svc/handoff` come from `make views`). The kit's extra DRC rules run on the ECO's GDS with `signoff run signoff/svc_eco1_drc.toml --only drc`, which took 240 min in D3 with about 27 GB in use when sampled, beside no other sign-off. Other targets: `make synth floorplan place cts global-route route eco final routed-timing views`, `make eco-sources eco-synth eco-functional eco-repair eco-final eco-routed-timing eco-picture eco-own-checks eco-clock-coupling eco-clock-corners eco-clock-shift`, `make bench-four-state bench-random-start` (with `DESIGN_JSON`), `make own-checks own-checks-faults handoff-checks handoff-checks-faults`, `make floorplan-picture congestion-picture`.
+The sign-off of the block is `make signoff`: every stage from a clean checkout, the routed timing of each mode and corner, the hand-off views, `signoff run signoff/svc.toml` whole, the own checks (among them the scan shift and MBIST simulations of the final netlist and the skew check) and the view checks with their fault cases, the bench runs in four states and from three random starts with their fault twins, and the clock arrivals at three corners. It fails unless sign-off says SIGNOFF PASS and every check passes; a miss that `signoff/pending` lists passes its own check as open, and the table above counts it as a miss. R33 took 91 min on a clean clone, of which the whole sign-off step took 49 min (memory use was not sampled). The kit's extra DRC rules run with a variant configuration and `--only drc`; on release 1.1's GDS that took 240 min and about 27 GB (`signoff/svc_eco1_drc.toml`, run D3). Other targets: `make synth floorplan place cts global-route route eco final routed-timing views`, `make bench-four-state bench-random-start` (with `DESIGN_JSON`), `make own-checks own-checks-faults own-clock-corners handoff-checks handoff-checks-faults`, `make floorplan-picture congestion-picture`.
 
 ## Tools
 
