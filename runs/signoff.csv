@@ -2,19 +2,19 @@ name,figure,value
 svc,bench_block_cycles,129
 svc,bench_mbist_cycles,5157
 svc,bench_rotated_block_cycles,130
-svc,cell_area_um2,3.1746e+06
+svc,cell_area_um2,3.15061e+06
 svc,core_area_um2,6.32462e+06
 svc,die_area_um2,6.46522e+06
 svc,excepted_endpoints,32888
 svc,exceptions,26
-svc,hold_slack_ns,0.06185
+svc,hold_slack_ns,0.050815
 svc,max_delays_ns,47.8125
 svc,period_ns,7.8125
-svc,power_mw,210.543
-svc,setup_slack_ns,0.229477
+svc,power_mw,211.763
+svc,setup_slack_ns,0.123172
 svc,synth_cells,148440
 svc,timed_endpoints,289000
-svc,wire_length_um,1.37274e+07
+svc,wire_length_um,1.36465e+07
 svc_eco1,bench_block_cycles,129
 svc_eco1,bench_mbist_cycles,5157
 svc_eco1,bench_rotated_block_cycles,130
