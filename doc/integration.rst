@@ -62,13 +62,13 @@ The SoC lands its TopMetal2 grid on the twelve squares with TopVia2 arrays and n
 The limit is a static drop of 2% per rail at 1.25 times the four-view load, counted from the chip's supply to the cells, and the drops of the chip grid and the block add. Sign-off measures the block's drop from its taps at the four-view load itself. Static drop is linear in current, so the block's share at 1.25 times the load is 1.25 times the measured figure, and the chip grid may drop the rest of the 2% up to the taps.
 
 ====== ============================ ============================== ==================================
-rail   block at the load (R33)      block at 1.25 times the load   left for the chip grid up to them
+rail   block at the load (R34)      block at 1.25 times the load   left for the chip grid up to them
 ====== ============================ ============================== ==================================
-VDD    0.791% (9.50 mV)             0.989% (11.9 mV)               1.011% (12.1 mV of 1.2 V)
-VSS    0.781% (9.37 mV)             0.976% (11.7 mV)               1.024% (12.3 mV)
+VDD    0.849% (10.2 mV)             1.061% (12.7 mV)               0.939% (11.3 mV of 1.2 V)
+VSS    0.844% (10.1 mV)             1.055% (12.7 mV)               0.945% (11.3 mV)
 ====== ============================ ============================== ==================================
 
-Sign-off gave the block 210.5 mW at the typical corner with the activity of the sustained four-view run (R33), which is 175 mA at 1.2 V, or about 29 mA per VDD tap with equal shares (37 mA at 1.25 times the load).
+Sign-off gave the block 211.8 mW at the typical corner with the activity of the sustained four-view run (R34), which is 176 mA at 1.2 V, or about 29 mA per VDD tap with equal shares (37 mA at 1.25 times the load).
 
 Clocks
 ------
@@ -83,23 +83,23 @@ clock pin   function  ``shift``, ``capture`` notes
 
 The three clocks are asynchronous to each other in function and during MBIST, and the block synchronises every crossing itself. In ``shift`` and ``capture`` the tester drives all three pins from one 25 MHz waveform, so the SoC's test clock selection must route the tester clock to all three. Each clock pin is assumed to be driven by a ``sg13g2_buf_8``.
 
-The block contains its own clock trees. The insertion delay is the mean arrival at the block's registers in the functional mode (the mean of early and late arrival, ``sg13g2_buf_8`` driver included), and the port budgets count from it. Because in ``shift`` and ``capture`` one waveform drives all three, the flow delays the ``pclk`` and ``tck`` roots after the clock tree is built to within 50 ps of the ``clk`` registers' mean as the flow then estimates it. After routing and the routed repair, sign-off of R33 read ``pclk`` 123 ps and ``tck`` 116 ps before ``clk`` at the slow corner, and met hold in ``shift`` and ``capture`` with that (+0.062 ns at worst).
+The block contains its own clock trees. The insertion delay is the mean arrival at the block's registers in the functional mode (the mean of early and late arrival, ``sg13g2_buf_8`` driver included), and the port budgets count from it. Because in ``shift`` and ``capture`` one waveform drives all three, the flow delays the ``pclk`` and ``tck`` roots after the clock tree is built to within 50 ps of the ``clk`` registers' mean as the flow then estimates it. After routing and the routed repair, the layout of R34 has ``pclk`` 73 ps and ``tck`` 4 ps before ``clk`` at the slow corner (table below), and sign-off met hold in ``shift`` and ``capture`` with that (+0.051 ns at worst).
 
-The macros' clock pins are clocked ahead of the registers, so that their input hold is met without delay cells (section Macro timing of the Ruhr-SVC specification). The flow places that branch to lead the registers' mean by ``MACRO_CLOCK_LEAD``, 0.8 ns, at the slow corner, as it estimates the tree before routing. On the routed layout it is 0.71 ns at the slow corner (table below). The lead consists of buffer delay and therefore shrinks at the faster corners.
+The macros' clock pins are clocked ahead of the registers, so that their input hold is met without delay cells (section Macro timing of the Ruhr-SVC specification). The flow places that branch to lead the registers' mean by ``MACRO_CLOCK_LEAD``, 0.8 ns, at the slow corner, as it estimates the tree before routing. On the routed layout it is 0.79 ns at the slow corner (table below). The lead consists of buffer delay and therefore shrinks at the faster corners.
 
-The figures below were measured on the layout of R33 (``make signoff`` on a clean clone of commit a0f912a), with ``make own-clock-corners OWN_DIR=build/svc/checks_corners``. It times each corner in a session of its own, with that corner's cell and SRAM Liberty only, on sign-off's parasitics, which are the nominal extraction at the typical corner with its capacitance scaled by 1.12 for slow and 0.88 for fast.
+The figures below were measured on the layout of R34 (``make signoff`` on a clean clone of commit 1efda9c), with ``make own-clock-corners OWN_DIR=build/svc/checks_corners``. It times each corner in a session of its own, with that corner's cell and SRAM Liberty only, on sign-off's parasitics, which are the nominal extraction at the typical corner with its capacitance scaled by 1.12 for slow and 0.88 for fast.
 
 ================== ======================== ======================== ========================
 clock pins         slow (1.08 V, 125 C)     typical (1.2 V, 25 C)    fast (1.32 V, -40 C)
 ================== ======================== ======================== ========================
-``clk`` registers  1.921 (1.788 to 2.081)   1.243 (1.149 to 1.349)   0.851 (0.782 to 0.919)
-``pclk`` registers 1.797 (1.765 to 1.862)   1.130 (1.109 to 1.156)   0.755 (0.736 to 0.771)
-``tck`` registers  1.806 (1.799 to 1.817)   1.175 (1.170 to 1.186)   0.816 (0.809 to 0.826)
-macros (``clk``)   1.213 (1.141 to 1.251)   0.816 (0.772 to 0.841)   0.589 (0.560 to 0.610)
-macro lead         0.708                    0.427                    0.262
+``clk`` registers  1.959 (1.878 to 2.109)   1.230 (1.181 to 1.332)   0.812 (0.769 to 0.879)
+``pclk`` registers 1.886 (1.817 to 1.943)   1.177 (1.136 to 1.214)   0.783 (0.759 to 0.811)
+``tck`` registers  1.955 (1.922 to 1.981)   1.263 (1.235 to 1.285)   0.867 (0.844 to 0.885)
+macros (``clk``)   1.173 (1.083 to 1.259)   0.769 (0.704 to 0.830)   0.538 (0.490 to 0.582)
+macro lead         0.786                    0.461                    0.275
 ================== ======================== ======================== ========================
 
-All figures are in ns, given as the mean with the earliest and latest pin in parentheses. The counts are 25,962 ``clk``, 2,267 ``pclk`` and 75 ``tck`` registers and the 40 clock pins of the 20 macros (``A_CLK`` and ``A_BIST_CLK``). The macro lead is the ``clk`` registers' mean less the macros' mean. The core-domain skew is 0.292 ns over the ``clk`` registers at the slow corner, within the 0.7 ns limit, and 0.940 ns over every sink of the core clock, the macros' clock pins included, which misses the limit at the slow corner (0.576 ns at typical and 0.359 ns at fast). Sign-off of R33 read a clock skew of 0.293 ns and a port skew of 0.160 ns.
+All figures are in ns, given as the mean with the earliest and latest pin in parentheses. The counts are 25,962 ``clk``, 2,267 ``pclk`` and 75 ``tck`` registers and the 40 clock pins of the 20 macros (``A_CLK`` and ``A_BIST_CLK``). The macro lead is the ``clk`` registers' mean less the macros' mean. The core-domain skew is 0.231 ns over the ``clk`` registers at the slow corner, within the 0.7 ns limit, and 1.026 ns over every sink of the core clock, the macros' clock pins included, which misses the limit at the slow corner (0.628 ns at typical and 0.389 ns at fast). Sign-off of R34 read a clock skew of 0.232 ns and a port skew of 0.150 ns.
 
 The Liberty views give the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin, without the driver. The ``clk`` branch that the SoC sees is shorter to the macros than to the registers, which is why the earliest figure of the slow Liberty view's ``clk`` tree lies below the register range.
 
@@ -232,7 +232,7 @@ Known limits of this build
 
 - The build has two output pixels per cycle (``PIXELS_PER_CYCLE`` = 2), chosen by cell count. Four pixels per cycle would need 169,116 cells at synthesis, far above the planned 105,000 and above the size of about 150,000 cells at which the whole sign-off runs. A whole block takes 129 cycles, so the block composes four 1920x1080 views at about 30 frames/s, or two at 60.
 - A camera rotated by 20 degrees at unit scale splits every block into halves, which took 130 cycles a block in the rotated run, about 30 frames/s for four such views. This is a limit of the architecture (two-block windows of 64 x 16 pixels).
-- The GDS carries no metal fill, and the kit's density rules have not been run on it (sign-off's drc notes that density was not checked). The SoC's fill and its density check cover the block's area. The kit's main DRC deck passes on this GDS in the whole sign-off of R33. Its extra rules have not been run on this GDS; they passed on release 1.1's (run D3 in the run records, section ECO 1), with the SRAM macros taken as the kit's black boxes.
+- The GDS carries no metal fill, and the kit's density rules have not been run on it (sign-off's drc notes that density was not checked). The SoC's fill and its density check cover the block's area. The kit's main DRC deck passes on this GDS in the whole sign-off of R34. Its extra rules have not been run on this GDS; they passed on release 1.1's (run D3 in the run records, section ECO 1), with the SRAM macros taken as the kit's black boxes.
 - The core-domain skew over every sink of the core clock, the macros' clock pins included, is over its 0.7 ns limit at the slow corner (section Clocks), because the macros are clocked ahead of the registers by design. Over the registers alone it is within the limit.
 
 The rows still open in ``signoff/pending`` stand as follows. They are the project's own, not checks of sign-off.
@@ -244,15 +244,15 @@ split blocks              130 cycles a block when every block splits, within the
                           cycle; the halves alone would take 66 cycles at four
 fill-to-pixel bound       14 cycles held by measurement (at most 14) at two pixels per cycle, not by proof;
                           missed at four (17 cycles in scratch runs)
-placed setup and hold     -0.306 ns setup and -0.489 ns hold in the flow's estimate before the clock tree, with ideal clocks
-                          (R33); both are repaired once the trees are built, and the routed layout is judged
+placed setup and hold     -0.296 ns setup and -0.483 ns hold in the flow's estimate before the clock tree, with ideal clocks
+                          (R34); both are repaired once the trees are built, and the routed layout is judged
                           by sign-off
-core-domain skew          0.940 ns over every sink of the core clock at the slow corner (R33), over the 0.7 ns
-                          limit, because the macro clock pins lead the registers by design; 0.292 ns over the
+core-domain skew          1.026 ns over every sink of the core clock at the slow corner (R34), over the 0.7 ns
+                          limit, because the macro clock pins lead the registers by design; 0.231 ns over the
                           registers
 ========================= ====================================================================================
 
-The whole sign-off of R33 (``make signoff`` on a clean clone of commit a0f912a) gave SIGNOFF PASS in all four modes at all three corners, and every own check and view check passed but one: the slow Liberty view's hold check of ``axi_wr_awready`` reads 1.373 ns of slack against sign-off's 1.258 ns, 0.115 ns optimistic and over the check's 0.05 ns. The port's input buffer stands about 1.2 mm west of its pin, so the pin carries 330 fF and the port's edge is 0.83 ns slow, where the view's hold table and sign-off part; the SoC should take sign-off's figure for that port. The README names the release.
+The whole sign-off of R34 (``make signoff`` on a clean clone of commit 1efda9c) gave SIGNOFF PASS in all four modes at all three corners, and every own check and view check passed. The buffer of every switching port stands at the block's edge in front of its pin, so the views' port timing holds for the drivers and loads that the SoC gives. The constant outputs are driven by tie cells inside the block. The README names the release.
 
 Software
 --------

@@ -477,7 +477,7 @@ left for wire, register setup and clock OCV            1.6 ns       2.9 ns
 
 After about 0.1 ns of OCV on the clock paths about 1.5 ns and 2.8 ns remain. The read register is a scan flop (``sg13g2_sdfrbp_1``, setup about 0.35 ns at the slow corner) placed at the macro pins, which leaves about 1.15 ns and 2.45 ns for the wire from A_DOUT to it. This is why A_DOUT goes into the register with no logic in between.
 
-The macro clock pins are clocked about 0.8 ns ahead of the registers' mean arrival. Address and data setup of the macros is negative (about -0.6 to -0.9 ns at sharp slews) and the enables need about 0.3 to 0.6 ns, so the write and address paths can give up the 0.8 ns. Their hold at the slow corner is up to 1.05 ns for data and mask and 0.85 to 1.02 ns for the address, against a clock-to-output of about 0.37 to 0.40 ns of the launching flop. Without the early clock each such input would need a delay cell (``sg13g2_dlygate4sd3_1``, 16.33 um2, about 0.66 ns at the slow corner). With A_BM tied high the macros have 2,708 such inputs (data, address and three enables of both ports, and BIST enable), and 2,708 x 16.33 um2 = 0.044 mm2 is 2.3% of the cell area, over the 2% hold-buffer target. The early clock brings the hold need down to about 1.05 + 0.05 - 0.8 = 0.3 ns, below the launching flop's clock-to-output, with about 0.07 ns to spare. That margin is small, so the 0.8 ns is taken against the registers that drive the macro, which sit beside it in its channel. The flow sets the lead from its estimate of the tree before routing, and the routed layout of R33 reads 0.71 ns at the slow corner. The skew target of 0.7 ns applies to every sink of the core clock. Over the registers it is met, but with the macro clock pins counted the early clock puts it over the limit at the slow corner, which stands as a miss (Summary below).
+The macro clock pins are clocked about 0.8 ns ahead of the registers' mean arrival. Address and data setup of the macros is negative (about -0.6 to -0.9 ns at sharp slews) and the enables need about 0.3 to 0.6 ns, so the write and address paths can give up the 0.8 ns. Their hold at the slow corner is up to 1.05 ns for data and mask and 0.85 to 1.02 ns for the address, against a clock-to-output of about 0.37 to 0.40 ns of the launching flop. Without the early clock each such input would need a delay cell (``sg13g2_dlygate4sd3_1``, 16.33 um2, about 0.66 ns at the slow corner). With A_BM tied high the macros have 2,708 such inputs (data, address and three enables of both ports, and BIST enable), and 2,708 x 16.33 um2 = 0.044 mm2 is 2.3% of the cell area, over the 2% hold-buffer target. The early clock brings the hold need down to about 1.05 + 0.05 - 0.8 = 0.3 ns, below the launching flop's clock-to-output, with about 0.07 ns to spare. That margin is small, so the 0.8 ns is taken against the registers that drive the macro, which sit beside it in its channel. The flow sets the lead from its estimate of the tree before routing, and the routed layout of R34 reads 0.79 ns at the slow corner. The skew target of 0.7 ns applies to every sink of the core clock. Over the registers it is met, but with the macro clock pins counted the early clock puts it over the limit at the slow corner, which stands as a miss (Summary below).
 
 MBIST time
 ~~~~~~~~~~
@@ -490,14 +490,14 @@ Summary
 ================================ ====================== ============================== ==================================
 target                           limit                  derived or estimated           shown by
 ================================ ====================== ============================== ==================================
-starting utilization             62%                    62.1% (R33)                    floorplan check
-cycles per block                 130 at P = 2           129 (130 split, R33)           sustained four-view run
+starting utilization             62%                    62.1% (R34)                    floorplan check
+cycles per block                 130 at P = 2           129 (130 split, R34)           sustained four-view run
 MBIST                            20,000 cycles          about 5,200                    MBIST run
 static IR drop                   1.6% at the load       left for the run               first full layout pass
 hold buffers                     2% of cell area        about 0 on macro inputs with   first full layout pass
                                                         the early macro clock
-core-domain skew                 0.7 ns                 0.292 ns over the registers;   own skew check (R33)
-                                                        0.940 ns over every sink at
+core-domain skew                 0.7 ns                 0.231 ns over the registers;   own skew check (R34)
+                                                        1.026 ns over every sink at
                                                         the slow corner, a miss
 ================================ ====================== ============================== ==================================
 

@@ -5,7 +5,7 @@ Release 1.1 failed seven cases with legal input: two crossings that a reset
 or a race could mislead, two readings of the MBIST status, the fill-to-pixel
 bound at P = 2, and two RTL assertions that fired on legal input. All seven
 change RTL, so the repairs went into the RTL itself and the flow built a new
-layout from it (runs R27 to R33 below; R33 is the layout on ``main``). The ECO 1 patch
+layout from it (runs R27 to R34 below; R34 is the layout of release 1.2). The ECO 1 patch
 of release 1.1 is part of that RTL. Two targets that had been checked more
 weakly than the requirements state were restored or listed in the same
 layout: the timing of ``scan_en`` and the core-domain skew over every sink of
@@ -108,7 +108,7 @@ frames stay far below that size.
 Layout
 ------
 
-The flow is that of release 1.0 with two changes. The outline is held at
+The flow is that of release 1.0 with three changes. The outline is held at
 the RTL freeze's 5090.40 x 1270.08 um: the core was sized from the
 synthesized netlist, and the repaired RTL's 1,000 more cells would have
 given 5082.72 x 1273.86 um (R27, a development run), 8,600 um2 over the die
@@ -116,7 +116,11 @@ area limit. The cell area is now given (``CELL_AREA_UM2``), and the starting
 utilization is 62.1%. Metal2 keeps no capacity in reserve at global route:
 with 0.1, R27 left 77 tracks over the reserve on 72 gcell edges, and with
 0.05 21 on 21, all vertical Metal2 in engine 1's window channels and each
-with free tracks.
+with free tracks. The port buffers are placed at their pins: global
+placement had put each where its loads pull it, up to 1.5 mm from the pin,
+and the placement hook now moves the 598 buffers of the switching ports to
+the core's edge in front of their pins before legalisation (run R33
+below).
 
 Runs
 ~~~~
@@ -155,31 +159,74 @@ Runs
   cells resized, 2 buffers added), after which the slow corner showed no
   slew, capacitance or fanout miss in that build.
 - R33: ``make signoff SIGNOFF_RECORD=--record`` on a clean clone of commit
-  a0f912a, the layout of release 1.2. 91 min. Sign-off gave **SIGNOFF PASS** (28 checks passed;
+  a0f912a. 91 min. Sign-off gave **SIGNOFF PASS** (28 checks passed;
   lock, frozen, rebuilt, levels, faults and record not applicable): setup
   +0.229 ns (func and mbist, slow), hold +0.062 ns (fast), electrical 37 of
   37, IR drop VDD 0.791% and VSS 0.781%, 210.5 mW, coverage 99.1% of lines
   and 98.1% of branches, mutants 26 of 30 and 17 of 20
   (``runs/signoff_r33_excerpt.txt``). Every own check, view check and fault
   case passed but one, so ``make signoff`` failed: the slow Liberty view's
-  hold check of ``axi_wr_awready`` (section Open below).
+  hold check of ``axi_wr_awready`` read 1.373 ns of slack in the view
+  check's wrapper against sign-off's 1.258 ns, 0.115 ns optimistic and over
+  the check's 0.05 ns (as in R30). The port's input buffer stood at x =
+  1485.6 um, about 1.2 mm west of its pin at x = 2677.0 um, beside the gates
+  it feeds, so the pin carried 330 fF and a ``sg13g2_buf_2`` driver gave it a
+  0.83 ns edge, where the view's hold table and sign-off's path part. The
+  same placement had left 347 ports with a cell more than 100 um from the
+  pin, because port buffering comes before global placement and nothing
+  held the buffers at the pins.
+- R34: a development build of commit 1efda9c with the port buffers at their
+  pins, then ``make signoff SIGNOFF_RECORD=--record`` on a clean clone of
+  it, 88 min. Its final DEF is byte-equal to the development build's.
+  Sign-off gave **SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt,
+  levels, faults and record not applicable): setup +0.123 ns (func and
+  mbist, slow), hold +0.051 ns (fast), electrical 37 of 37, IR drop VDD
+  0.849% and VSS 0.844%, 211.8 mW, coverage 99.1% of lines and 98.1% of
+  branches, mutants 26 of 30 and 17 of 20 with the same survivors as R33
+  (``runs/signoff_r34_excerpt.txt``). Every own check, view check and fault
+  case passed, and ``make signoff`` passed. The slow view's hold check of
+  ``axi_wr_awready`` reads 0.831 ns against sign-off's 0.840 ns.
 
-============================== ============== ============== ==============
-figure                         R27            R28            R33
-============================== ============== ============== ==============
-cells after synthesis          148,440        148,440        148,440
-die (um)                       5082.72 x      5090.40 x      5090.40 x
-                               1273.86        1270.08        1270.08
-placed setup / hold (ns)       -0.333 /       -0.297 /       -0.306 /
-                               -0.388         -0.473         -0.489
-global-route overflow          0 (77 on 72    0              0
+============================== ============== ============== ============== ==============
+figure                         R27            R28            R33            R34
+============================== ============== ============== ============== ==============
+cells after synthesis          148,440        148,440        148,440        148,440
+die (um)                       5082.72 x      5090.40 x      5090.40 x      5090.40 x
+                               1273.86        1270.08        1270.08        1270.08
+placed setup / hold (ns)       -0.333 /       -0.297 /       -0.306 /       -0.296 /
+                               -0.388         -0.473         -0.489         -0.483
+global-route setup (ns)        --             --             -0.658         -0.147
+global-route overflow          0 (77 on 72    0              0              0
                                edges at 0.1)
-detailed-route violations      0              0              0
-flow's routed setup, slow      +0.132         --             +0.228
-flow's routed hold, fast       +0.058         --             +0.040
-sign-off setup / hold (ns)     --             --             +0.229 /
-                                                             +0.062
-============================== ============== ============== ==============
+detailed-route violations      0              0              0              0
+flow's routed setup, slow      +0.132         --             +0.228         +0.122
+flow's routed hold, fast       +0.058         --             +0.040         +0.051
+sign-off setup / hold (ns)     --             --             +0.229 /       +0.123 /
+                                                             +0.062         +0.051
+``scan_en`` in ``capture``:    --             --             +3.83 /        +1.40 /
+setup slow / hold fast (ns)                                  +0.10          +0.16
+hold buffers (um2)             --             --             40,287         28,809
+============================== ============== ============== ============== ==============
+
+The ``scan_en`` figures are the worst paths from the port in the
+``capture`` mode, timed on sign-off's parasitics and constraints of that
+mode, one corner a session. With its buffer at the west pin, ``scan_en``
+reaches the engines' SE pins through a chain of about 45 small buffers and
+inverters (16.8 ns at the slow corner), which the flow builds against its
+own 20 ns maximum delay on the port; the budget still leaves 1.40 ns.
+
+Release run
+-----------
+
+``signoff run signoff/svc.toml --release --out build/signoff/release`` ran on
+R34's database, from a checkout of commit 1535d4b with the locked limits
+(R34's commit with its ``runs/signoff.csv`` and pending rows, no input of
+the layout changed), 26 December 2026, 08:08 to 08:53 (43 min). Verdict
+**SIGNOFF PASS**: 30 checks passed, among them lock (2 of 2), goals (4 of
+4) and record (18 of 18, against R34's figures); frozen, rebuilt, levels
+and faults had nothing to judge (``runs/signoff_release12_excerpt.txt``).
+The kit's extra DRC rules and the density rules were not run. The tag
+``v1.2`` is on the commit that records it.
 
 Constraints and skew
 --------------------
@@ -201,17 +248,50 @@ the figure is a miss at the slow corner and is listed as
 Open
 ----
 
-- The slow Liberty view's hold check of ``axi_wr_awready`` reads 1.373 ns of
-  slack in the view check's wrapper against sign-off's 1.258 ns, 0.115 ns
-  optimistic and over the check's 0.05 ns (R30 and R33). The port's input
-  buffer stands at x = 1485.6 um, about 1.2 mm west of its pin at x = 2677.0
-  um, beside the gates it feeds, so the pin carries 330 fF and a
-  ``sg13g2_buf_2`` driver gives it a 0.83 ns edge; there the view's hold table
-  and sign-off's path part. Why placement put the AW handshake gates that far
-  from the write pins has not been traced.
-- The core-domain skew over every sink of the core clock is 0.940 ns at the
-  slow corner (0.576 ns typical, 0.359 ns fast), over the 0.7 ns limit;
-  0.292 ns over the registers.
+- The core-domain skew over every sink of the core clock is 1.026 ns at the
+  slow corner in R34 (0.628 ns typical, 0.389 ns fast), over the 0.7 ns
+  limit; 0.231 ns over the registers. The macro clock pins lead the
+  registers' mean by 0.79 ns at the slow corner by design.
+
+Mutant survivors
+----------------
+
+Sign-off's mutant check left seven survivors in R33's draw (R34 draws the
+same). Each was applied by hand to a copy of the RTL and run through the
+twelve bench runs in the simulator, with probes on the conditions named
+below; none of these copies was run in Verilator. Six are equivalent at the
+block's pins under legal input, so no test can kill them:
+
+- 3, a shadow bit of ``core_ctrl`` without reset: the shadow is copied in
+  IDLE on the synchronised start before every frame and read by nothing
+  while idle.
+- 5, ``distance_q <= 2`` stuck at 1 in ``fetch_issue``: the distance never
+  exceeds 2, since ``fp_ready`` keeps taken less freed below 5 and the part
+  queue of four bounds the other direction (probe: at most 2 in every run).
+- 18, bit 2 of ``queue_last`` written on the wrong condition in
+  ``seam_rows``: frames are whole blocks of 8 rows, so the frame's last row
+  is always entry 3, and a wrong entry 2 is overwritten by the next AW's
+  reload of ``last_count`` before any response can read it.
+- 29, the MBIST command stage of mesh pair 0 without reset: the core reset
+  is released two ``clk`` edges after the pin, and the stage loads the
+  reset command on both.
+- 107, lane 0's ``left_3`` loaded on every cycle in ``coord_interp``: the
+  stage differs only at the end of a cell row, which a stall reaches only
+  under ``frame_abort`` (144 cases, all in the ``resets`` run), and an
+  aborted frame's rows are dropped.
+- 110, ``r_new`` without reset in ``axi_rd``: during reset it loads 0, and
+  its readers also need ``r_last`` and ``r_resp``, which are reset.
+
+Survivor 93 is not equivalent: with ``!beat_last`` stuck at 0 the fill
+buffer's second beat never joins, so a backlog drains one beat a cycle. The
+data stay correct, and only the fill-to-pixel time grows. In simulation of
+the RTL the engines' ``fill_to_pixel`` assertion fires (86 times in the
+``geometry`` run, and the Verilator build stops on it in ``geometry`` and
+``random``). The mutant still survives sign-off's check, which therefore
+does not count that assertion (why was not traced), and no check of the
+bench itself sees the first pixel at the pins. The four stretched
+frames take 12 to 22 cycles longer to their interrupt, which no stated limit
+bounds. This survivor stays as a weakness of the bench.
 
 Not done
 --------
@@ -224,3 +304,17 @@ Not done
 - The bench does not model a WREADY that comes only after AW (case 6 asked
   for it); AWREADY stays high.
 - The core-domain skew over every sink is a miss (see above).
+- The kit's extra DRC rules and its density rules have not been run on
+  R34's GDS (on release 1.1's GDS the extra rules took 240 min and about
+  27 GB alone, run D3).
+- Sign-off's RTL comparison rests on 20,000 random cycles for 811 of
+  90,277 compare points in the bilinear filters (sign-off's note).
+- The flow's own constraints bound ``scan_en`` by a 20 ns maximum delay
+  and cut its hold, so its tree is a chain of small cells that only the
+  budget bounds, and its hold in ``capture`` (+0.16 ns at the fast corner)
+  is met without repair (see the table above).
+- Survivor 93 of the mutant check has no test at the pins (section Mutant
+  survivors).
+- The bench's frame time limit (40 ``pclk`` cycles a block) is shorter than
+  a block at P = 2, so frames of more than about 190 blocks would time out;
+  the bench's own frames are far smaller.

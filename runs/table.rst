@@ -54,6 +54,7 @@ R30   make signoff     -0.306      -0.306   +0.061   148,440    0 / 0           
 R31   make signoff     --          --       --       148,440    --                --    stopped in the flow
 R32   make signoff     --          --       --       148,440    0 / 0             --    stopped in sign-off
 R33   make signoff     -0.306      -0.306   +0.062   148,440    0 / 0             0     4,301,309 final
+R34   make signoff     -0.296      -0.296   +0.051   148,440    0 / 0             0     4,277,317 final
 D1    DRC of E4        --          --       --       --         --                --    extra rules: time-out, no verdict
 D2    DRC of E4        --          --       --       --         --                --    stopped with the session
 D3    DRC of E4        --          --       --       --         --                0     extra rules: drc PASS
@@ -99,10 +100,10 @@ Records:
   R22 and R23 and the release run: the flow's timing on sign-off's parasitics,
   the global-route overflow and its fix, the hold buffers, the scan order
   and the signed-off figures.
-- ``release12.rst``: R27 to R30, the layouts of the repaired RTL, the cases
+- ``release12.rst``: R27 to R34, the layouts of the repaired RTL, the cases
   that release 1.1 failed with their repairs and tests, the fill-to-pixel
-  measurement, the read-latency runs and the restored constraints; R30 is
-  release 1.2.
+  measurement, the read-latency runs, the restored constraints, the mutant
+  survivors and the release run; R34 is release 1.2.
 - ``handoff.rst``: the hand-off views and their checks.
 - ``signoff_r5_excerpt.txt`` and ``signoff_r10_excerpt.txt``: the check
   lines of the two whole sign-off runs.
@@ -124,7 +125,10 @@ Records:
 - ``signoff_d3_drc_excerpt.txt``: the output of run D3, the same command
   with patience 12 (drc PASS), and the end lines of every part of the kit
   deck (``eco1.rst``, Extra DRC rules).
-- ``signoff.csv``: the main figures of the whole sign-off of R22 (``svc``,
-  found again unchanged by R24 and R26) and of E4 (``svc_eco1``, R26), written by
-  ``signoff run ... --record``; sign-off's record check compares later runs
-  with it.
+- ``signoff_r33_excerpt.txt`` and ``signoff_r34_excerpt.txt``: the check
+  lines of the whole sign-offs of R33 and R34 (release 1.2);
+  ``signoff_release12_excerpt.txt``: the check lines of the release run on
+  R34.
+- ``signoff.csv``: the main figures of the whole sign-off of R34 (``svc``)
+  and of E4 (``svc_eco1``, R26), written by ``signoff run ... --record``;
+  sign-off's record check compares later runs with it.
